@@ -1,0 +1,25 @@
+// Fill FIFO macro wrapper
+module sde_regfile_64x64 (
+    input  logic        write_clk,
+    input  logic        write,
+    input  logic [5:0]  write_addr,
+    input  logic [63:0] wdata,
+    input  logic        read_clk,
+    input  logic        read,
+    input  logic [5:0]  read_addr,
+    output logic [63:0] rdata
+);
+
+  fakeregfile_64x64 u_macro (
+      .rdata_out (rdata),
+      .raddr_in  (read_addr),
+      .waddr_in  (write_addr),
+      .wdata_in  (wdata),
+      .wmask_in  ({64{1'b1}}),
+      .wen_in    (write),
+      .ren_in    (read),
+      .wclk      (write_clk),
+      .rclk      (read_clk)
+  );
+
+endmodule
