@@ -255,8 +255,12 @@ After a fill reset alone
   slow fill.
 
 After a ring reset alone
-  The ring node is cleared and a frame that began before the release is
-  dropped whole. A register access that was in progress in the core
+  The ring node is cleared. A frame whose first byte arrives while
+  ``ring_rst_n`` is low is dropped whole, even if the reset ends within the
+  frame. A frame whose first byte arrives in the first ``ring_clk`` cycle
+  after ``ring_rst_n`` rises, or later, is taken, because the input bytes are
+  captured in flops without reset and the node's reset synchronizer releases
+  two cycles later. A register access that was in progress in the core
   completes or is dropped, and its response is never sent.
 
 Fill stream
