@@ -190,7 +190,7 @@ Clocks and resets
 
 ``core_clk`` is ``pll_a_clk`` while ``core_clk_sel`` is 0 and ``pll_b_clk``
 while it is 1. After a change of ``core_clk_sel`` the old clock stops low
-within four of its own cycles, and the new one starts after it with a first
+within five of its own cycles, and the new one starts after it with a first
 high pulse of full width. No high or low pulse of ``core_clk`` is shorter than
 the high or low phase of the slower of the two clocks involved, less the
 clock tree's distortion (at least 350 ps). The mux holds the selected value
@@ -255,12 +255,13 @@ After a fill reset alone
   slow fill.
 
 After a ring reset alone
-  The ring node is cleared. A frame whose first byte arrives while
-  ``ring_rst_n`` is low is dropped whole, even if the reset ends within the
-  frame. A frame whose first byte arrives in the first ``ring_clk`` cycle
-  after ``ring_rst_n`` rises, or later, is taken, because the input bytes are
-  captured in flops without reset and the node's reset synchronizer releases
-  two cycles later. A register access that was in progress in the core
+  The ring node is cleared. The node leaves reset at the second rising
+  edge of ``ring_clk`` after ``ring_rst_n`` rises. A frame whose first byte
+  is sampled at that edge or later is taken. A frame whose first byte is
+  sampled earlier, including at the first edge after the rise, is dropped
+  whole, even if the reset ends within the frame, and no byte of it is ever
+  taken as a header. The controller must therefore wait one full
+  ``ring_clk`` cycle after raising ``ring_rst_n``. A register access that was in progress in the core
   completes or is dropped, and its response is never sent.
 
 Fill stream
@@ -529,7 +530,10 @@ frame on the ring at a time. A frame that arrives while the node is still
 answering is dropped and sets ``ERROR.RING_OVERRUN``.
 
 While the core is in reset, a request is answered at once with status 1 and
-has no effect. An address with no register reads as 0, and a write to it is
+has no effect. A core reset during an access also answers it with status 1.
+Responses with status 1 or 2 carry the request's data bytes. A bad command
+gets status 2 even during a core reset. A core reset clears
+``ERROR.RING_OVERRUN``. An address with no register reads as 0, and a write to it is
 ignored. A write and the core's own update of the same register bits in the
 same cycle: the write wins.
 
@@ -556,13 +560,14 @@ Registers are 32 bits wide. Reserved bits read as 0.
      - W
      - 0
      - 0 ``START`` (write 1 to start a run), 1 ``ABORT`` (write 1 to end
-       the run after the current slot)
+       the run after the current slot); both may be written together
    * - 0x02
      - ``STATUS``
      - RO
      - 1
-     - 0 ``IDLE``, 1 ``RUNNING`` (slots still to issue), 2 ``DRAINING``
-       (responses still owed)
+     - 0 ``IDLE``, 1 ``RUNNING`` (slots or the last trailer still to
+       send), 2 ``DRAINING`` (responses still owed or in a lane; can be 1
+       together with ``RUNNING``)
    * - 0x03
      - ``SLOT_RANGE``
      - RW
@@ -587,9 +592,10 @@ Registers are 32 bits wide. Reserved bits read as 0.
      - ``LANE_STATUS``
      - RO
      - 0
-     - One bit per lane and cause: lane ``s`` at bit ``s`` (disabled),
-       ``8+s`` (stray), ``12+s`` (sequence), ``16+s`` (timeout), ``20+s``
-       (late), ``24+s`` (overflow); cleared when a run starts
+     - One bit per lane and cause: lane ``s`` at bit ``s`` (enabled at
+       the run start and disabled since), ``5+s`` (stray), ``10+s``
+       (sequence), ``15+s`` (timeout), ``20+s`` (late), ``25+s``
+       (overflow); cleared when a run starts
    * - 0x08
      - ``TIMEOUT``
      - RW
