@@ -48,7 +48,6 @@ module pectolite_sde #(
       .pll_b_clk  (pll_b_clk),
       .scan_clk   (scan_clk),
       .scan_mode  (scan_mode),
-      .scan_en    (scan_en),
       .select     (core_clk_sel),
       .rst_n      (core_rst_n),
       .core_clk   (core_clk)

@@ -18,3 +18,44 @@ module ICGx2_ASAP7_75t_SL (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module INVx1_ASAP7_75t_SL (
+    input  logic A,
+    output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_SL (
+    input  logic A1,
+    input  logic A2,
+    input  logic B1,
+    input  logic B2,
+    output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
+
+module OR3x2_ASAP7_75t_SL (
+    input  logic A,
+    input  logic B,
+    input  logic C,
+    output logic Y
+);
+
+  assign Y = A | B | C;
+
+endmodule
+
+module BUFx12f_ASAP7_75t_SL (
+    input  logic A,
+    output logic Y
+);
+
+  assign Y = A;
+
+endmodule
