@@ -252,7 +252,11 @@ After a fill reset alone
   The fill side is cleared, including the in-set flag. The core empties the
   FIFO through the flush handshake and drops a set that was not closed by
   ``fill_tlast``. A run in progress waits for stimulus, as it would for a
-  slow fill.
+  slow fill. Note that the two dispatcher cursors can be in different sets
+  when the reset comes. If a set's stimulus was already complete but its
+  expected or mask words were not, the stimulus half is kept and the
+  expected and mask words of that set are dropped, so the two sides are out
+  of step. Follow such a fill reset with a core reset.
 
 After a ring reset alone
   The ring node is cleared. The node leaves reset at the second rising
@@ -297,6 +301,8 @@ stream order, and word ``4*n+i`` of a type is word ``i`` of its ``n``-th beat
 in the set. A set holds at most 64 beats of each type (256 words).
 
 Schedule beats are not part of a set and are not counted by ``fill_tlast``.
+They pass the dispatcher in stream order with the stimulus beats, so send
+them ahead of the stimulus of the next run.
 A schedule beat is written to its table only while the engine is idle
 (``STATUS.IDLE`` = 1). One that the dispatcher reaches while the engine is
 not idle is dropped and sets ``ERROR.SCHED_DROP``.
