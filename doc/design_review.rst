@@ -1,0 +1,207 @@
+Pectolite-SDE design review
+===========================
+
+The plan was reviewed by reviewers who had no part in it and were given only
+the requirements and the plan, and who worked concrete cases through it step
+by step to show each fault with a failing case. The plan was then fixed, and
+the specification describes the fixed design.
+
+Findings R1 to R12 come from the first review, and C1 to C6 from a second
+review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1. Set swaps stall the stimulus
+     - Full-density sets of 256 words play in 273 cycles, but the next set's
+       expected and mask halves freed one round trip after its stimulus half
+       and then needed 256 writes each. At a round trip of 40 cycles the
+       payload share fell to about 830 words per 1000 cycles, and waiting
+       expected words also blocked stimulus in the in-order FIFO.
+     - serious
+     - Each buffer type swaps at its read pointer, and the dispatcher
+       reads the FIFO with two cursors (stimulus and schedule, expected and
+       mask), so waiting expected and mask words do not block stimulus.
+     - ``+test=workload`` and ``+test=roundtrip``, back-to-back full-density
+       sets at round trips of 0, 40 and 64 cycles, at least 937.5 payload
+       words per 1000 cycles
+   * - R2. A response swap leaves a release gap
+     - The response swap took effect one cycle after the last compare, with
+       reads three cycles ahead of release, so 7 to 8 cycles passed without a
+       release while the devices kept sending. Each swap added 8 words, and
+       the 32-word alignment FIFOs overflowed by the fourth swap.
+     - serious
+     - Both swaps happen at the read pointers (R1), so neither stream has a
+       gap.
+     - ``+test=workload``, peak alignment FIFO occupancy at the skew plus 3
+       over at least 10 swaps
+   * - R3. The lane disable rule switches off the healthy lanes
+     - With lane 3 dead or 40 words late, lanes 0 to 2 filled to 32 words and
+       overflowed first, so they were disabled and the faulty lane stayed. A
+       time-out shorter than 32 cycles also fired on every lane at a common
+       pause.
+     - serious
+     - On an impending overflow the enabled lanes that are still empty are
+       disabled as late. The time-out counted only while another enabled lane
+       held a word. C2 and C4 change both rules (see below).
+     - ``+test=errors``, with a dead lane, a lane 33 words late, and a common
+       stimulus pause that disables no lane
+   * - R4. A reset of one side is not carried across the crossings
+     - A ring reset alone cleared the toggle request while the acknowledge
+       stayed 1, so the core wrote 0 to address 0. A core reset alone lost or
+       repeated a ring write, ``fill_tready`` stayed 1 for a fill cycle after
+       ``fill_rst_n`` fell, and a jump of the Gray write pointer to 0 let the
+       core read a stale entry.
+     - serious
+     - A four-phase level handshake that idles at 0, with both ends reset by
+       either reset through a reset synchronizer. Ring requests during a core
+       reset are answered with an error, ``fill_tready`` is gated by the
+       asynchronously asserted synchronizer outputs, and the FIFO pointers
+       are cleared only through a flush handshake.
+     - ``+test=resets``, each reset alone in every cycle of a ring transfer
+       and of a fill beat, at the minimum length, with an access in the first
+       cycle after each reset ends
+   * - R5. The clock mux flops have no scan clock
+     - The leg enable synchronizers ran on ``pll_a_clk`` and ``pll_b_clk``,
+       which scan shift does not define. They broke full scan, and shifted
+       data could leave both enables at 1 when ``scan_mode`` fell.
+     - serious
+     - Test muxes give those flops ``scan_clk``, ``scan_mode`` holds both PLL
+       enables at 0, and ``scan_clk`` is the mux's third leg.
+     - The scan shift simulation through every chain, the mux flops
+       included, and a scan shift sign-off with no unclocked register
+   * - R6. A zero-delay simulation cannot see the 4.6 ps pulse margin
+     - Rise and fall delays differ by 3 to 25 ps per stage in ICG, OR and
+       buffer cells at SS, so a pulse of about 320 ps could reach the flops
+       while the simulation showed 354.6 ps.
+     - serious
+     - A 350 ps minimum pulse width on ``core_clk`` in the functional
+       constraints, cells with balanced rise and fall in the mux and tree,
+       and the pulse width measured at every corner.
+     - Sign-off pulse width slack in F-high and F-low, the pulse-width
+       script, and ``+test=modeswitch`` on the RTL and the final netlist
+   * - R7. The floorplan table does not fit
+     - At five lanes three stacked fail logs need 252 um against 218 um. At
+       four lanes the columns left 4 um at pin edges, the east region could
+       not hold the stimulus macros and pack logic, and the outline left out
+       the keep-out (62% utilization instead of 60%).
+     - serious
+     - The plan fixes the arrangement and the rules (8 um at each pin edge,
+       12 um between facing pin edges, halos for hold buffers). The
+       floorplan script derives the positions for the chosen ``SITES`` and
+       stops when a region or channel is short, and the outline of 248 x 206
+       um counts the keep-out.
+     - The floorplan check, and the region table in Pectolite-SDE
+       specification, section Floorplan
+   * - R8. A separate test mux puts the 380 ps insertion out of reach
+     - ICG, OR2 and an AO22 test mux take 172 to 178 ps in RVT (111 ps in
+       SLVT) at SS, and the tree adds 260 to 300 ps plus 40 ps of trunk, 371
+       to 440 ps in all.
+     - serious
+     - ``scan_clk`` is the third leg of the glitch-free mux, joined by one
+       OR3. Mux and clock buffers are SLVT, the trunk is double-width on M6
+       and M7, and each segment has a budget (60, 60, 150 and 80 ps, with 30
+       ps of margin).
+     - The insertion script at SS in both rate modes, on the placed design
+       and after clock tree synthesis
+   * - R9. Case analysis leaves the mux untimed in the flow
+     - The timer passes no rising edge through a clock gate whose enable is
+       held at 1, so the flow's tree and repair left out the mux delay that
+       sign-off counts.
+     - minor
+     - Case analysis of 0 on the unselected leg only. The flow leaves the
+       live enables and ``scan_en`` free.
+     - The early sign-off run in CI, and the insertion script
+   * - R10. A ring byte just after the ring reset is lost
+     - Bytes that arrived during the synchronous release were dropped, and
+       the parser could start mid-frame and take data as a header.
+     - minor
+     - Ring input is captured in flops without reset, and a frame that
+       starts before the release is dropped whole.
+     - ``+test=ring``, with a frame in the first cycle after ``ring_rst_n``
+       rises
+   * - R11. The rotator takes each slot's bits from the next slot's start
+     - With an advance of 64 in each slot, slot 0 got stimulus word 1, and
+       word 0 was never sent.
+     - minor
+     - The slot's own start offset and window are registered for the rotator
+       before the window update.
+     - ``+test=workload`` and runs with mixed advances, against the reference
+       model
+   * - R12. Hold buffers are understated
+     - The 2,600 macro inputs each need 50 ps of hold at each corner, which
+       takes about 13,000 buffers rather than 8,000.
+     - minor
+     - The planned cell count and the halos are sized for 13,000.
+     - The placed cell count in the run records
+   * - C1. Responses are compared against an old mask
+     - No order was fixed for tagged beats. With 40-word sets sent as 10
+       stimulus, 10 expected and then 10 mask beats and a round trip of 10
+       cycles, the responses of set 2 were compared before its mask was
+       written, against the mask of set 0.
+     - serious
+     - Beat types may come in any order. A response word is released only
+       when its expected and mask words are written, and ``ERROR.EXP_WAIT``
+       is set if a lane fills while the release waits.
+     - ``+test=errors``, the C1 case
+   * - C2. One faulty device disables every healthy site
+     - A stray word on lane 0 at idle made lanes 1 to 3 time out. Two
+       repeated packets on lane 0 made the empty healthy lanes late at the
+       overflow.
+     - serious
+     - A lane is owed a word for each word sent. A word that arrives while
+       the lane is owed nothing disables that lane (stray), and a trailer
+       with the wrong sequence number at the FIFO input disables it
+       (sequence). Only lanes that are owed words can be late or time out.
+     - ``+test=errors``
+   * - C3. The response schedule can be overwritten while responses are owed
+     - Schedule writes were allowed as soon as the sequencer stopped, while
+       responses to the last packets were still owed.
+     - serious
+     - The engine is idle, and schedule beats are written, only when no run
+       is active and no enabled lane is owed a word.
+     - ``+test=errors``
+   * - C4. The engine hangs with no error when no site responds
+     - The time-out counted only while another lane held a word. With no
+       enabled site responding it did not start, and the run did not end.
+     - serious
+     - The time-out counts while the lane is owed words and receives none.
+       Once every lane is disabled, the owed words are stepped through
+       without compare, so the run ends.
+     - ``+test=errors``
+   * - C5. After a core reset the rest of a set is taken as a new set
+     - After a core reset alone, the remaining beats of the set that the fill
+       was sending were taken as the start of a new set.
+     - serious
+     - An in-set flag on the fill side that only the fill reset clears. After
+       a core reset alone, the beats up to and including the next
+       ``fill_tlast`` are accepted and dropped.
+     - ``+test=resets``
+   * - C6. A short select pulse gives a 20 ps clock pulse
+     - With ``pll_a`` edges at 0, 709, 1418, 2127 and 2836 ps and ``pll_b``
+       edges at 19, 1083, 2147 and 3211 ps, the select went to ``pll_b`` just
+       before 0 and back at 1100 ps. Both PLL legs were turned on, and
+       ``core_clk`` had a low pulse of 20 ps.
+     - serious
+     - The mux holds the select in a register and takes a new value only
+       once the leg that it last chose is on, and both legs act on that held
+       value.
+     - ``+test=modeswitch`` with select pulses of 0.5 to 5 ns, and the
+       pulse-width script
+
+C2 and C4 change the time-out and late rules of R3. Under R3 a lane's
+time-out counted only while another enabled lane held a word, so that a pause
+common to every lane could not trip it. That reference fails when the other
+lanes are the faulty ones. A stray word on one lane started the count on all
+the others (C2), and with no lane responding nothing started it at all (C4).
+The count of owed words gives each lane a reference of its own. A lane that is
+owed words and receives none is slow, whatever the other lanes do, and a lane
+that is owed nothing cannot time out, so a common pause in the stimulus still
+disables no lane. For the same reason the late rule now takes only the empty
+lanes that are owed words.
