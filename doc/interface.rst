@@ -566,7 +566,9 @@ Registers are 32 bits wide. Reserved bits read as 0.
      - W
      - 0
      - 0 ``START`` (write 1 to start a run), 1 ``ABORT`` (write 1 to end
-       the run after the current slot); both may be written together
+       the run after the current slot, closing the packet with its trailer;
+       the unread words of the current sets stay in the buffers, so apply a
+       core reset before the next run); both may be written together
    * - 0x02
      - ``STATUS``
      - RO

@@ -146,10 +146,13 @@ registers them once more at its entry and pops its alignment FIFO in cycle
      - The released word is at a trailer position
    * - ``resp_word_index``
      - engine
-     - Position in the packet, 0 to 15
+     - Position in the packet, 0 to 14 for payload words; on a trailer, the
+       packet's payload count (15, or fewer for the short final packet)
    * - ``resp_slot``, ``resp_settings``, ``resp_valid_mask``
      - engine
-     - The response slot of the word and its 352 settings and valid mask
+     - The response slot of the word, its 352 settings (stage ``k`` in bits
+       ``32*k+31:32*k``) and its valid mask; defined but of no meaning on a
+       trailer
    * - ``resp_expected``, ``resp_mask``
      - engine
      - Expected and mask words (0 for a trailer)

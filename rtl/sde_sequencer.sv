@@ -1,0 +1,177 @@
+// Slot sequencer
+module sde_sequencer (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        run_start,
+    input  logic        run_abort,
+    input  logic [5:0]  slot_first,
+    input  logic [5:0]  slot_last,
+    input  logic [8:0]  loops,
+    input  logic [15:0] set_count,
+    input  logic        pipe_busy,
+    output logic        running,
+    output logic        start,
+
+    output logic [5:0]  first_slot,
+    output logic [5:0]  last_slot,
+    output logic [8:0]  last_pass,
+
+    output logic [5:0]  advance_slot,
+    input  logic [6:0]  advance,
+    input  logic        push,
+
+    output logic        issue_payload,
+    output logic        issue_trailer,
+    output logic        issue_final,
+    output logic [5:0]  issue_slot
+);
+
+  // Run state
+  logic        starting;
+  logic        active;
+  logic        trailer_due;
+  logic        final_due;
+  logic [3:0]  packet_words;
+  logic [15:0] last_set;
+  logic [5:0]  slot;
+  logic [8:0]  pass;
+  logic [15:0] set;
+
+  // Stimulus bits in the window and queue that no issued slot has claimed
+  logic [9:0]  credit;
+  logic [6:0]  next_advance;
+  logic [6:0]  first_advance;
+
+  assign start = run_start && !running;
+
+  // Look up the advance of the slot after the current one
+  assign advance_slot = starting ? first_slot : slot + 6'd1;
+
+  // Issue decision
+  logic issue;
+  logic slot_wrap;
+  logic pass_wrap;
+  logic run_end;
+  logic trailer_now;
+
+  assign issue = active && !starting && !trailer_due && !run_abort && credit >= {3'b000, next_advance};
+  assign slot_wrap = slot == last_slot;
+  assign pass_wrap = pass == last_pass;
+  assign run_end = slot_wrap && pass_wrap && set == last_set;
+  assign trailer_now = trailer_due || (run_abort && active && packet_words != 4'd0);
+
+  // Credit update, both cases formed ahead of the issue decision
+  logic [9:0] credit_added;
+  logic [9:0] credit_claimed;
+
+  assign credit_added = credit + (push ? 10'd64 : 10'd0);
+  assign credit_claimed = credit_added - {3'b000, next_advance};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starting <= 1'b0;
+      active <= 1'b0;
+      trailer_due <= 1'b0;
+      final_due <= 1'b0;
+      packet_words <= '0;
+      credit <= '0;
+    end else if (start) begin
+      starting <= 1'b1;
+      active <= 1'b1;
+      trailer_due <= 1'b0;
+      final_due <= 1'b0;
+      packet_words <= '0;
+      credit <= '0;
+    end else begin
+      starting <= 1'b0;
+      credit <= issue ? credit_claimed : credit_added;
+
+      // Packet of 15 payload words, then a trailer
+      if (trailer_now) begin
+        trailer_due <= 1'b0;
+        final_due <= 1'b0;
+        packet_words <= '0;
+      end else if (issue) begin
+        packet_words <= packet_words + 4'd1;
+        if (packet_words == 4'(sde_pkg::PAYLOAD_WORDS - 1) || run_end) begin
+          trailer_due <= 1'b1;
+        end
+        if (run_end) begin
+          active <= 1'b0;
+          final_due <= 1'b1;
+        end
+      end
+
+      // Abort ends the run after the slot already issued, and the trailer follows it at once
+      if (run_abort) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // Slot, pass and set counters
+  always_ff @(posedge clk) begin
+    if (start) begin
+      first_slot <= slot_first;
+      last_slot <= slot_last;
+      last_pass <= loops - 9'd1;
+      last_set <= set_count - 16'd1;
+      slot <= slot_first;
+      pass <= '0;
+      set <= '0;
+    end else if (issue) begin
+      if (slot_wrap) begin
+        slot <= first_slot;
+        if (pass_wrap) begin
+          pass <= '0;
+          set <= set + 16'd1;
+        end else begin
+          pass <= pass + 9'd1;
+        end
+      end else begin
+        slot <= slot + 6'd1;
+      end
+    end
+  end
+
+  // Advance of the next slot to issue
+  always_ff @(posedge clk) begin
+    if (starting) begin
+      first_advance <= advance;
+      next_advance <= advance;
+    end else if (issue) begin
+      next_advance <= slot_wrap ? first_advance : advance;
+    end
+  end
+
+  // Slot token of pipeline cycle 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_payload <= 1'b0;
+      issue_trailer <= 1'b0;
+      issue_final <= 1'b0;
+    end else begin
+      issue_payload <= issue;
+      issue_trailer <= trailer_now;
+      issue_final <= trailer_now && (final_due || (run_abort && active));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_slot <= slot;
+  end
+
+  // Active from the start until the final trailer has left the pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= start || active || trailer_due || pipe_busy;
+    end
+  end
+
+  a_packet_trailer : assert property (@(posedge clk) disable iff (!rst_n)
+      packet_words == 4'(sde_pkg::PAYLOAD_WORDS) |-> trailer_due && !issue);
+
+endmodule

@@ -1,0 +1,107 @@
+// Stimulus window and prefetch queue
+module sde_window (
+    input  logic         clk,
+    input  logic         pack_clk,
+    input  logic         rst_n,
+
+    input  logic         run_start,
+    input  logic         run_abort,
+    input  logic [15:0]  set_count,
+
+    output logic         prefetch_on,
+    output logic         prefetch_space,
+    input  logic         set_passed,
+    input  logic         push,
+    input  logic [63:0]  push_data,
+
+    input  logic         update,
+    input  logic [6:0]   advance,
+    output logic [127:0] rot_window,
+    output logic [5:0]   rot_offset,
+    output logic [6:0]   rot_advance
+);
+
+  localparam int DEPTH = 6;
+
+  // Sets that the prefetch may still read in this run
+  logic [15:0] sets_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_on <= 1'b0;
+      sets_left <= '0;
+    end else if (run_start) begin
+      prefetch_on <= set_count != '0;
+      sets_left <= set_count;
+    end else if (run_abort) begin
+      prefetch_on <= 1'b0;
+    end else if (set_passed) begin
+      sets_left <= sets_left - 16'd1;
+      if (sets_left == 16'd1) begin
+        prefetch_on <= 1'b0;
+      end
+    end
+  end
+
+  // Entries 0 and 1 are the 128-bit window, entries 2 to 5 the prefetch queue
+  logic [63:0] entry [DEPTH];
+  logic [2:0]  count;
+  logic [5:0]  offset;
+
+  // Leave room for the read whose data arrives in this cycle
+  assign prefetch_space = push ? (count <= 3'd4) : (count <= 3'd5);
+
+  // Window update: offset plus advance, wrap and advance by one word
+  logic [6:0] sum;
+  logic       pop;
+
+  assign sum = {1'b0, offset} + advance;
+  assign pop = update && sum[6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      offset <= '0;
+    end else if (run_start) begin
+      count <= '0;
+      offset <= '0;
+    end else begin
+      count <= count + {2'b00, push} - {2'b00, pop};
+      if (update) begin
+        offset <= sum[5:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (pop) begin
+        if (push && count == 3'(i + 1)) begin
+          entry[i] <= push_data;
+        end else if (i < DEPTH - 1) begin
+          entry[i] <= entry[(i + 1) % DEPTH];
+        end
+      end else if (push && count == 3'(i)) begin
+        entry[i] <= push_data;
+      end
+    end
+  end
+
+  // Register the slot's own start for the rotator
+  always_ff @(posedge pack_clk) begin
+    rot_window <= {entry[1], entry[0]};
+    rot_offset <= offset;
+    rot_advance <= advance;
+  end
+
+  // The issue decision guarantees every word that the slot takes
+  a_word0_present : assert property (@(posedge clk) disable iff (!rst_n)
+      update && advance != '0 |-> count >= 3'd1);
+  a_word1_present : assert property (@(posedge clk) disable iff (!rst_n)
+      update && ({1'b0, offset} + advance > 7'd64) |-> count >= 3'd2);
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      !(push && !pop && count == 3'(DEPTH)));
+  a_update_one_cycle : assert property (@(posedge clk) disable iff (!rst_n)
+      update |=> offset == $past(sum[5:0]));
+
+endmodule
