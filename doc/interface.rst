@@ -452,11 +452,16 @@ and its cause flag set in ``LANE_STATUS``, in these cases:
    * - timeout
      - The lane is owed words and has received none for ``TIMEOUT`` cycles
    * - late
-     - Another enabled lane's FIFO is full and a word arrives there, while
-       this lane is empty and owed words
+     - Another enabled lane holds 29 words not yet claimed by a release, and
+       a word arrives there in a cycle with no release, while this lane is
+       empty and owed words
 
-If a FIFO is full, a word arrives there and no lane is late, the full lane
-itself is disabled with the overflow cause. A pause common to every lane
+A lane may therefore trail another enabled lane by up to 29 words, and at 30
+it is disabled as late. If a lane holds 29 unclaimed words, a word arrives
+there with no release and no lane is late, the full lane itself is disabled
+with the overflow cause. The remaining FIFO entries hold the arriving word
+and the words claimed by releases in flight, so no word is lost. ``TIMEOUT``
+must exceed the longest round trip, and 0 stands for 65,536 cycles. A pause common to every lane
 never disables a lane, because a lane that is owed nothing does not time
 out. A disabled lane takes no part in release and logs nothing more in this
 run. Once every lane is disabled, owed words are stepped through without
@@ -494,9 +499,14 @@ entry addresses 0 to 255 in order. At 256 entries logging stops, and
    * - 127:108
      - 0
 
-A ring read of the fail log and a lane write to it in the same cycle are
-served in order: the write first, the read one cycle later. The read then
-sees the new entry.
+A lane write to the fail log goes ahead of a ring read. The read is served
+in the first cycle in which the lane does not write, and then sees every
+entry written before it. A run start clears only the entry count and
+``FAIL_COUNT``, so entries at and above the count hold older data.
+
+A word with several errors gets one entry, with the first type that applies
+in this order: framing, sequence, CRC, compare. A framing entry at a payload
+position carries the failing bits of the compare.
 
 Configuration ring
 ------------------

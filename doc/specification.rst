@@ -266,7 +266,7 @@ six cycles spare.
 Site lanes
 ~~~~~~~~~~
 
-Each lane has an alignment FIFO of 32 words of 66 bits in flops, which takes
+Each lane has an alignment FIFO of 32 words of 65 bits in flops (the word and its trailer flag), which takes
 up the lane's cable delay. The alignment controller releases one word from
 every enabled lane in the same cycle, so one response schedule read serves all
 lanes. A lane's peak occupancy is the number of words by which it is ahead of

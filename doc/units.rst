@@ -175,7 +175,8 @@ Lanes and the alignment controller
      - The FIFO holds a word not yet claimed by a release in flight
    * - ``overflow``
      - lane
-     - A word arrives while the FIFO is full, counting releases in flight
+     - A word arrives in a cycle with no release while the lane holds 29
+       words not claimed by a release
    * - ``owed``
      - lane
      - The lane is owed at least one word
@@ -207,5 +208,4 @@ is ``busy``. ``packets`` counts trailers broadcast in this run.
 
 A fail log read is a pulse on ``log_rd_req[s]`` with ``log_rd_entry``; the
 lane answers with ``log_rd_valid[s]`` and the 128-bit entry on
-``log_rd_data``, one or two cycles later (two when a lane write takes the
-macro first).
+``log_rd_data``, two cycles later, or later while the lane keeps writing.
