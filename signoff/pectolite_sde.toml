@@ -1,0 +1,117 @@
+include = "signoff/pectolite_sde.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pectolite_sde/synth.v"
+def = "build/pectolite_sde/final.def"
+gds = "build/pectolite_sde/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+# Modes, main mode first
+[[mode]]
+name = "func_high"
+sdc = ["sdc/func_high.sdc"]
+
+[[mode]]
+name = "func_low"
+sdc = ["sdc/func_low.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["sdc/scan_shift.sdc"]
+
+# Every crossing and asynchronous input is bounded to one pll_a period
+[timing]
+max_delay_ns = 0.7092
+
+# Scan ports in shift, half the scan_clk period outside the block. The
+# functional data ports are held by the tester and get the same budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "site_*", "fill_t*", "ring_in_*", "ring_out_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Every port is driven by a mid-size buffer and loaded by a short route
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_clk_sel"]
+reason = "rate select from an outside pin, synchronized on the pll_a leg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.leg_b_request*"]
+reason = "pll_b leg request, synchronized on pll_b"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.u_leg_b_sync.stage2*"]
+reason = "pll_b leg enable fed back into the pll_a leg, so that one leg stops before the other starts"
+
+# Fill FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_fill_write.write_pointer_gray*", "u_ingress.u_dispatch.retire_pointer_gray*"]
+reason = "Gray-coded write and retire pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_dispatch.flush_request*", "u_ingress.u_fill_write.flush_ack*"]
+reason = "flush handshake levels that clear the pointers after a reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo*.u_macro", "u_ingress.u_tags.entry*"]
+reason = "FIFO words and tags, read only once the synchronized write pointer has passed their entry"
+
+# Configuration ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_ring_node.request*", "u_config.u_regs.acknowledge*"]
+reason = "four-phase ring request and core acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_ring_node.address*", "u_config.u_ring_node.command_write*", "u_config.u_ring_node.frame_data*", "u_config.u_regs.read_data*"]
+reason = "command, address, write data and read data, held for the whole handshake"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fill_rst_n", "ring_rst_n"]
+modes = ["func_high", "func_low"]
+reason = "outside resets, asserted at once and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fill_rst_n", "ring_rst_n"]
+modes = ["scan_shift"]
+reason = "in shift the reset synchronizers run on scan_clk and scan mode holds the clock mux resets"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location during layout"
