@@ -1,0 +1,42 @@
+# Pectolite-SDE flow settings
+
+export DESIGN_NAME = pectolite_sde
+export DESIGN_NICKNAME = pectolite_sde
+export PLATFORM = asap7
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# Netlist and constraints come from the project's own synthesis
+export VERILOG_FILES =
+export SDC_FILE ?= $(FLOW_DIR)../sdc/func_high.sdc
+
+# Cells and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export MACRO_NAMES = fakeregfile_64x64 fakeram_256x64 fakeram7_64x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+-include $(WORK_HOME)/outline.mk
+export KEEPOUT_SIZE ?= 40
+export MACRO_CHANNEL = 8
+export MACRO_FACING_CHANNEL = 12
+export FOOTPRINT_TCL = $(FLOW_DIR)pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)place_repair.tcl
+export SCAN_CHAINS = 16
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
