@@ -1,6 +1,6 @@
 // Pectolite-SDE scan delivery engine
 module pectolite_sde #(
-    parameter int SITES = 4
+    parameter int SITES = 5
 ) (
     input  logic                  pll_a_clk,
     input  logic                  pll_b_clk,
