@@ -16,7 +16,7 @@ Parameters
      - Default
      - Meaning
    * - ``SITES``
-     - 4
+     - 5
      - Site lanes, 2 to 5
 
 Ports

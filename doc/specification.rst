@@ -19,7 +19,7 @@ Size
 The site lane count ``SITES`` sizes the block. It is planned at 4 and accepted
 from 2 to 5. You set it from the trial synthesis, to the value whose logic cell
 count (buffers and ties aside) comes nearest to 85,000. The block has 14 +
-``SITES`` SRAM macros, so 18 at four lanes.
+``SITES`` SRAM macros, so 18 at four lanes and 19 at five.
 
 =======================================================  ========================  =============
 Part                                                     Macros                    Planned cells
@@ -36,9 +36,30 @@ Each site lane                                           1 ``fakeram_256x128``  
 
 This comes to about 72,000 cells at four lanes and 84,000 at five. Placement
 adds about 13,000 hold buffers, because each of the 2,600 macro inputs needs
-50 ps of hold delay at each corner. If 85,000 cells cannot be reached within
-the range of ``SITES``, the planned size in this section is corrected from the
-measured count. All cell counts are estimates until the trial synthesis.
+50 ps of hold delay at each corner.
+
+The trial synthesis gave fewer cells than planned, mainly because the lanes
+came out at about 10,000 cells each and the control units below their
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SITES``
+     - Logic cells
+   * - 2
+     - 40,098
+   * - 3
+     - 50,961
+   * - 4
+     - 61,571
+   * - 5
+     - 71,764
+
+85,000 is out of reach within the range, so ``SITES`` is set to 5, the
+nearest, with 19 SRAM macros. The corrected planned size is 72,000
+synthesized logic cells (buffers and ties aside). The run record of the trial
+synthesis gives the counts and the commit they come from.
 
 Clocks and modes
 ----------------
