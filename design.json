@@ -90,13 +90,26 @@
     "files": [
       "tb/sde_model.sv",
       "tb/sde_tb_device.sv",
+      "tb/sde_tb_if.sv",
+      "tb/sde_tb_env.sv",
       "tb/pectolite_sde_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=round_trip +round_trip=0",
+      "+test=round_trip +round_trip=64",
+      "+test=f_low",
+      "+test=mode_switch",
+      "+test=reset_core",
+      "+test=reset_fill_ring",
+      "+test=reset_all",
+      "+test=lane_errors",
+      "+test=packet_errors",
+      "+test=schedule",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

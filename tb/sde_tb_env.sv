@@ -1,0 +1,1709 @@
+// Pectolite-SDE testbench environment
+package sde_tb_env_pkg;
+  import sde_model_pkg::*;
+  import sde_tb_pkg::*;
+
+  class sde_tb_env;
+    localparam int MAX_SETS = 48;
+    localparam real PLL_B_PERIOD = 1.0638;
+    localparam real CORE_RESET_NS = 40.0;
+    localparam real FILL_RESET_NS = 5.0;
+    localparam real RING_RESET_NS = 40.0;
+    localparam real MIN_PULSE_NS = 0.350;
+
+    virtual sde_tb_if vif;
+    real period_a;
+
+    // Reporting
+    string test_name;
+    int    error_count;
+
+    int printed_count;
+
+    function void fail(input string message);
+      error_count++;
+      printed_count++;
+      if (printed_count <= 60) begin
+        $display("MISMATCH [%0.3f ns] %s", $realtime, message);
+      end
+    endfunction
+
+    // Count stimulus mismatches, and print only the first few of each run
+    int tx_mismatches;
+
+    function void fail_tx(input string message);
+      tx_mismatches++;
+      if (tx_mismatches <= 3) fail(message);
+      else error_count++;
+    endfunction
+
+    function void note(input string message);
+      $display("[%0.3f ns] %s: %s", $realtime, test_name, message);
+    endfunction
+
+    task finish_bench();
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d mismatches in %s", error_count, test_name);
+      end
+      $finish;
+    endtask
+
+    // Core clock pulse widths
+    bit      clock_check_on;
+    bit      clock_edge_seen;
+    realtime clock_edge_time;
+    realtime min_high_pulse;
+    realtime min_low_pulse;
+    realtime max_high_pulse;
+    realtime max_low_pulse;
+    realtime max_low_limit;
+
+    function new(virtual sde_tb_if bus);
+      vif = bus;
+      for (int s = 0; s < SITES; s++) device[s] = new(s);
+      min_high_pulse = 1.0e9;
+      min_low_pulse = 1.0e9;
+      max_high_pulse = 0.0;
+      max_low_pulse = 0.0;
+      max_low_limit = 1.0e9;
+    endfunction
+
+    task pulse_monitor();
+      realtime width;
+      forever begin
+        @(vif.core_clk_out);
+        width = $realtime - clock_edge_time;
+        if (clock_check_on && clock_edge_seen) begin
+          if (vif.core_clk_out === 1'b1) begin
+            if (width < min_low_pulse) min_low_pulse = width;
+            if (width > max_low_pulse) max_low_pulse = width;
+            if (width < MIN_PULSE_NS - 0.0005) fail($sformatf("core_clk_out low pulse of %0.4f ns", width));
+            if (width > max_low_limit) fail($sformatf("core_clk_out held low for %0.3f ns", width));
+          end else if (vif.core_clk_out === 1'b0) begin
+            if (width < min_high_pulse) min_high_pulse = width;
+            if (width > max_high_pulse) max_high_pulse = width;
+            if (width < MIN_PULSE_NS - 0.0005) fail($sformatf("core_clk_out high pulse of %0.4f ns", width));
+            if (width > PLL_B_PERIOD / 2.0 + 0.003) fail($sformatf("core_clk_out high pulse of %0.4f ns, longer than a PLL phase", width));
+          end else begin
+            fail("core_clk_out is unknown");
+          end
+        end
+        clock_edge_time = $realtime;
+        clock_edge_seen = 1'b1;
+      end
+    endtask
+
+    // Model state
+    sde_run_plan plan;
+    sde_device   device [SITES];
+    slot_t       stimulus_table [64];
+    slot_t       response_table [64];
+    // Words of every set in one queue each, set n at n times its size, because a queue per set
+    // read back the first set's words in this simulator
+    word_t       stimulus_words [$];
+    word_t       expected_words [$];
+    word_t       mask_words [$];
+    int          stimulus_per_set;
+    int          slots_per_set;
+    log_entry_t  predicted [SITES][$];
+    bit          predicted_trailer [SITES][$];
+
+    // Register shadows
+    int          shadow_first;
+    int          shadow_last;
+    int          shadow_loops;
+    int          shadow_sets;
+    logic [31:0] shadow_lanes;
+    int          shadow_timeout;
+
+    function void reset_shadows();
+      shadow_first = 0;
+      shadow_last = 63;
+      shadow_loops = 1;
+      shadow_sets = 1;
+      shadow_lanes = ALL_LANES;
+      shadow_timeout = 256;
+    endfunction
+
+    function logic [31:0] lane_cause(input int lane, input int cause);
+      return (32'h1 << lane) | (32'h1 << (cause + lane));
+    endfunction
+
+    function word_t random_word();
+      return {$urandom(), $urandom()};
+    endfunction
+
+    // Core side monitors
+    longint core_cycle;
+    bit     monitors_on;
+    bit     core_reset_at_posedge;
+    int     tx_index;
+    bit     tx_open;
+    bit     tx_allow_early_end;
+    int     tx_payload_seen;
+    int     tx_packet_words;
+    logic [31:0] tx_crc;
+    int     tx_packets_seen;
+    longint tx_trailer_cycle [$];
+    longint rx_trailer_cycle [SITES][$];
+    int     fail_pulses [SITES];
+    longint fail_pulse_cycle [SITES][$];
+    int     stray_site;
+    word_t  stray_word;
+    bit     stray_request;
+
+    task reset_sampler();
+      forever begin
+        @(posedge vif.core_clk_out);
+        core_reset_at_posedge = !vif.core_rst_n;
+      end
+    endtask
+
+    task reset_flusher();
+      forever begin
+        @(negedge vif.core_rst_n);
+        foreach (device[s]) begin
+          if (device[s] != null) device[s].flush();
+        end
+        tx_open = 1'b0;
+      end
+    endtask
+
+    task core_monitor();
+      bit    rx_valid;
+      word_t rx_data;
+      bit    rx_last;
+      word_t lane_data;
+      forever begin
+        @(negedge vif.core_clk_out);
+
+        core_cycle++;
+        if (monitors_on && core_reset_at_posedge) begin
+          if (vif.site_tx_valid !== '0) fail($sformatf("site_tx_valid = %b during core reset", vif.site_tx_valid));
+          if (vif.site_fail !== '0) fail($sformatf("site_fail = %b during core reset", vif.site_fail));
+        end
+
+        if (monitors_on && !core_reset_at_posedge) begin
+          // Check the broadcast on every lane
+          for (int s = 1; s < SITES; s++) begin
+            if (vif.site_tx_valid[s] !== vif.site_tx_valid[0] || (vif.site_tx_valid[0] &&
+                (vif.site_tx_data[64*s +: 64] !== vif.site_tx_data[63:0] || vif.site_tx_last[s] !== vif.site_tx_last[0]))) begin
+              fail($sformatf("lane %0d stimulus differs from lane 0 (valid %b)", s, vif.site_tx_valid));
+            end
+          end
+          if (vif.site_tx_valid[0] === 1'b1) begin
+            check_tx_word(vif.site_tx_data[63:0], vif.site_tx_last[0]);
+          end else if (vif.site_tx_valid[0] !== 1'b0) begin
+            fail("site_tx_valid is unknown");
+          end
+
+          // Count fail pulses
+          for (int s = 0; s < SITES; s++) begin
+            if (vif.site_fail[s] === 1'b1) begin
+              fail_pulses[s]++;
+              fail_pulse_cycle[s].push_back(core_cycle);
+            end else if (vif.site_fail[s] !== 1'b0) begin
+              fail($sformatf("site_fail[%0d] is unknown", s));
+            end
+          end
+        end
+
+        // Device responses
+        for (int s = 0; s < SITES; s++) begin
+          rx_valid = 1'b0;
+          rx_data = '0;
+          rx_last = 1'b0;
+          if (device[s] != null && vif.core_rst_n) begin
+            if (stray_request && stray_site == s) begin
+              device[s].inject_stray(stray_word);
+              stray_request = 1'b0;
+            end
+            lane_data = vif.site_tx_data[64*s +: 64];
+            device[s].clock(monitors_on && !core_reset_at_posedge && vif.site_tx_valid[s] === 1'b1, lane_data,
+                            vif.site_tx_last[s] === 1'b1, rx_valid, rx_data, rx_last);
+          end
+          vif.site_rx_valid[s] = rx_valid;
+          vif.site_rx_data[64*s +: 64] = rx_data;
+          vif.site_rx_last[s] = rx_last;
+          if (rx_valid && rx_last) begin
+            rx_trailer_cycle[s].push_back(core_cycle);
+          end
+        end
+      end
+    endtask
+
+    // Compare one stimulus word with the plan
+    function void check_tx_word(input word_t data, input bit last);
+      word_t expected_trailer;
+      if (!tx_open || plan == null || tx_index >= plan.tx_data.size()) begin
+        fail($sformatf("stimulus word %h (last %0b) with no word due", data, last));
+        return;
+      end
+      if (tx_allow_early_end && last && !plan.tx_last[tx_index] && tx_packet_words > 0) begin
+        // An aborted run closes its last packet early
+        expected_trailer = make_trailer(tx_packets_seen, tx_crc);
+        if (data !== expected_trailer) fail($sformatf("early trailer %h, expected %h", data, expected_trailer));
+        tx_trailer_cycle.push_back(core_cycle);
+        tx_packets_seen++;
+        tx_open = 1'b0;
+        return;
+      end
+      if (data !== plan.tx_data[tx_index] || last !== plan.tx_last[tx_index]) begin
+        int found;
+        found = -1;
+        // Name the planned word that was sent instead, if any
+        if (tx_mismatches < 3) begin
+          foreach (plan.tx_data[i]) if (found < 0 && plan.tx_data[i] === data) found = i;
+        end
+        fail_tx($sformatf("stimulus word %0d: %h last %0b, expected %h last %0b%s", tx_index, data, last,
+                       plan.tx_data[tx_index], plan.tx_last[tx_index], (found >= 0) ? $sformatf(" (word %0d of the plan)", found) : ""));
+      end
+      if (last) begin
+        tx_trailer_cycle.push_back(core_cycle);
+        tx_packets_seen++;
+        tx_packet_words = 0;
+        tx_crc = CRC_INIT;
+      end else begin
+        tx_payload_seen++;
+        tx_packet_words++;
+        tx_crc = crc32_word(tx_crc, data);
+      end
+      tx_index++;
+    endfunction
+
+    // Wait on the core clock
+    task core_cycles(input int count);
+      repeat (count) @(negedge vif.core_clk_out);
+    endtask
+
+    // Fill driver
+    typedef struct {
+      logic [255:0] data;
+      logic [1:0]   user;
+      bit           last;
+      int           gap;
+    } beat_t;
+
+    beat_t fill_queue [$];
+    int    fill_beats_taken;
+    bit    fill_hold;
+
+    task fill_driver();
+      vif.fill_tvalid = 1'b0;
+      vif.fill_tdata = '0;
+      vif.fill_tuser = '0;
+      vif.fill_tlast = 1'b0;
+      forever begin
+        @(negedge vif.fill_clk);
+        if (vif.fill_tvalid && vif.fill_ready_at_edge) begin
+          void'(fill_queue.pop_front());
+          fill_beats_taken++;
+          vif.fill_tvalid = 1'b0;
+        end
+        if (!vif.fill_tvalid && !fill_hold && fill_queue.size() > 0) begin
+          if (fill_queue[0].gap > 0) begin
+            fill_queue[0].gap--;
+          end else begin
+            vif.fill_tdata = fill_queue[0].data;
+            vif.fill_tuser = fill_queue[0].user;
+            vif.fill_tlast = fill_queue[0].last;
+            vif.fill_tvalid = 1'b1;
+          end
+        end
+      end
+    endtask
+
+    function void fill_flush();
+      fill_queue.delete();
+      vif.fill_tvalid = 1'b0;
+    endfunction
+
+    function void push_beat(input logic [255:0] data, input logic [1:0] user, input bit last, input int gap);
+      beat_t beat;
+      beat.data = data;
+      beat.user = user;
+      beat.last = last;
+      beat.gap = gap;
+      fill_queue.push_back(beat);
+    endfunction
+
+    task wait_fill_drained(input real limit_ns);
+      realtime start;
+      start = $realtime;
+      while ((fill_queue.size() > 0) && ($realtime - start < limit_ns)) @(negedge vif.fill_clk);
+      if (fill_queue.size() > 0) fail($sformatf("fill stream stalled with %0d beats left (fill_tready %b)", fill_queue.size(), vif.fill_tready));
+    endtask
+
+    // Ring driver and monitor
+    logic [7:0]  ring_bytes [$];
+    logic [63:0] ring_frames [$];
+    bit          ring_monitor_on;
+
+    task ring_monitor();
+      logic [63:0] frame;
+      forever begin
+        @(negedge vif.ring_clk);
+        if (!vif.ring_rst_n || !ring_monitor_on) begin
+          ring_bytes.delete();
+        end else if (vif.ring_out_valid === 1'b1) begin
+          ring_bytes.push_back(vif.ring_out_data);
+          if (ring_bytes.size() == 8) begin
+            for (int i = 0; i < 8; i++) frame[8*i +: 8] = ring_bytes[i];
+            ring_frames.push_back(frame);
+            ring_bytes.delete();
+          end
+        end else begin
+          if (vif.ring_out_valid !== 1'b0) fail("ring_out_valid is unknown");
+          if (ring_bytes.size() != 0) fail($sformatf("ring output frame cut after %0d bytes", ring_bytes.size()));
+          ring_bytes.delete();
+        end
+      end
+    endtask
+
+    task ring_send(input logic [63:0] frame, input int gap_before);
+      for (int i = 0; i < 8; i++) begin
+        if (i == gap_before) begin
+          @(negedge vif.ring_clk);
+          vif.ring_in_valid = 1'b0;
+        end
+        @(negedge vif.ring_clk);
+        vif.ring_in_valid = 1'b1;
+        vif.ring_in_data = frame[8*i +: 8];
+      end
+      @(negedge vif.ring_clk);
+      vif.ring_in_valid = 1'b0;
+      vif.ring_in_data = '0;
+    endtask
+
+    task ring_wait_frame(input int limit_cycles, output logic [63:0] frame, output bit seen);
+      seen = 1'b0;
+      frame = '0;
+      for (int i = 0; i < limit_cycles && ring_frames.size() == 0; i++) @(negedge vif.ring_clk);
+      if (ring_frames.size() > 0) begin
+        frame = ring_frames.pop_front();
+        seen = 1'b1;
+      end
+    endtask
+
+    task ring_access(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data,
+                               output logic [7:0] status, output logic [31:0] read_data, output bit answered);
+      logic [63:0] frame;
+      ring_frames.delete();
+      ring_send({data, 8'h00, address, command, 8'h00}, -1);
+      ring_wait_frame(200, frame, answered);
+      status = frame[15:8];
+      read_data = frame[63:32];
+      if (answered && (frame[7:0] !== 8'h80 || frame[23:16] !== address || frame[31:24] !== 8'h00)) begin
+        fail($sformatf("ring response %h to command %0d at 0x%02h", frame, command, address));
+      end
+    endtask
+
+    task reg_write(input logic [7:0] address, input logic [31:0] data);
+      logic [7:0]  status;
+      logic [31:0] echo;
+      bit          answered;
+      ring_access(8'd1, address, data, status, echo, answered);
+      if (!answered) fail($sformatf("no ring response to a write of 0x%02h", address));
+      else if (status !== 8'd0) fail($sformatf("write of 0x%02h answered with status %0d", address, status));
+      else if (echo !== data) fail($sformatf("write of 0x%02h echoed %h, wrote %h", address, echo, data));
+    endtask
+
+    task reg_read(input logic [7:0] address, output logic [31:0] data);
+      logic [7:0] status;
+      bit         answered;
+      ring_access(8'd2, address, 32'h0, status, data, answered);
+      if (!answered) fail($sformatf("no ring response to a read of 0x%02h", address));
+      else if (status !== 8'd0) fail($sformatf("read of 0x%02h answered with status %0d", address, status));
+    endtask
+
+    task reg_expect(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] care, input string label);
+      logic [31:0] value;
+      reg_read(address, value);
+      if ((value & care) !== (expected & care)) begin
+        fail($sformatf("%s (0x%02h) reads %h, expected %h under mask %h", label, address, value, expected, care));
+      end
+    endtask
+
+    task wait_idle(input real limit_ns, input string label);
+      logic [31:0] value;
+      realtime     start;
+      start = $realtime;
+      value = '0;
+      while (!value[0] && ($realtime - start < limit_ns)) begin
+        reg_read(REG_STATUS, value);
+      end
+      if (!value[0]) fail($sformatf("%s: STATUS.IDLE still 0 after %0.0f ns (STATUS %h)", label, limit_ns, value));
+      else if (value !== 32'h1) fail($sformatf("%s: STATUS reads %h when idle", label, value));
+    endtask
+
+    // Schedule tables
+    function void random_tables(input int advance_kind);
+      for (int slot = 0; slot < 64; slot++) begin
+        for (int t = 0; t < 2; t++) begin
+          slot_t entry;
+          entry.settings = '0;
+          for (int i = 0; i < 11; i++) entry.settings[32*i +: 32] = $urandom();
+          entry.valid_mask = random_word() | random_word() | random_word();
+          if (advance_kind == 0) begin
+            entry.advance = 7'd64;
+          end else begin
+            entry.advance = 7'($urandom_range(0, 64));
+          end
+          if (t == 0) stimulus_table[slot] = entry;
+          else response_table[slot] = entry;
+        end
+      end
+    endfunction
+
+    // Make the advances of slots first..last add up to whole words
+    function void balance_advances(input int first, input int last);
+      int total;
+      int missing;
+      total = 0;
+      for (int slot = first; slot <= last; slot++) total += effective_advance(stimulus_table[slot].advance);
+      missing = (64 - total % 64) % 64;
+      for (int slot = first; slot <= last && missing > 0; slot++) begin
+        int room;
+        room = 64 - effective_advance(stimulus_table[slot].advance);
+        if (room > missing) room = missing;
+        stimulus_table[slot].advance = 7'(effective_advance(stimulus_table[slot].advance) + room);
+        missing -= room;
+      end
+    endfunction
+
+    function void queue_table_beats(input int first, input int last);
+      for (int slot = first; slot <= last; slot++) begin
+        for (int t = 0; t < 2; t++) begin
+          for (int half = 0; half < 2; half++) begin
+            slot_t entry;
+            entry = (t == 0) ? stimulus_table[slot] : response_table[slot];
+            push_beat(schedule_beat(t[0], half[0], slot, entry, {random_word(), random_word(), random_word(), random_word()}),
+                      2'd3, $urandom_range(0, 1), 0);
+          end
+        end
+      end
+    endfunction
+
+    task load_tables(input int first, input int last);
+      queue_table_beats(first, last);
+      wait_fill_drained(5000.0);
+      core_cycles(60);
+    endtask
+
+    // Configuration
+    task configure(input int first, input int last, input int loops, input int sets,
+                             input logic [31:0] lanes, input int timeout);
+      if (first != shadow_first || last != shadow_last) reg_write(REG_SLOT_RANGE, {18'h0, 6'(last), 2'b00, 6'(first)});
+      if (loops != shadow_loops) reg_write(REG_LOOPS, 32'(loops));
+      if (sets != shadow_sets) reg_write(REG_SET_COUNT, 32'(sets));
+      if (lanes != shadow_lanes) reg_write(REG_LANE_ENABLE, lanes);
+      if (timeout != shadow_timeout) reg_write(REG_TIMEOUT, 32'(timeout));
+      shadow_first = first;
+      shadow_last = last;
+      shadow_loops = loops;
+      shadow_sets = sets;
+      shadow_lanes = lanes;
+      shadow_timeout = timeout;
+    endtask
+
+    // Build the sets of a run and the plan that they give
+    function void plan_sets(input int sets);
+      word_t stream [];
+      int    words;
+      int    slots;
+      int    position;
+
+      plan = new();
+      plan.stimulus_table = stimulus_table;
+      plan.response_table = response_table;
+      plan.slot_first = shadow_first;
+      plan.slot_last = shadow_last;
+      plan.loops = shadow_loops;
+      plan.set_count = sets;
+      words = plan.stimulus_words_per_set();
+      slots = plan.slots_per_set();
+      stream = new[words * sets];
+      stimulus_per_set = words;
+      slots_per_set = slots;
+      stimulus_words.delete();
+      for (position = 0; position < words * sets; position++) begin
+        stream[position] = random_word();
+        stimulus_words.push_back(stream[position]);
+      end
+      plan.build(stream);
+
+      // Expected words pass a healthy device, with noise only where no bit is compared
+      expected_words.delete();
+      mask_words.delete();
+      for (int k = 0; k < slots * sets; k++) begin
+        word_t mask;
+        word_t compared;
+        mask = random_word() | random_word() | random_word();
+        compared = mask & response_table[plan.payload_slot[k]].valid_mask;
+        mask_words.push_back(mask);
+        expected_words.push_back(plan.passing_expected(k, device_response(plan.payload[k])) ^ (random_word() & ~compared));
+      end
+    endfunction
+
+    // Beat orders
+    localparam int ORDER_INTERLEAVE = 0;
+    localparam int ORDER_BLOCKS = 1;
+    localparam int ORDER_RANDOM = 2;
+
+    function logic [255:0] beat_of(input word_t words [$], input int base, input int count, input int beat);
+      logic [255:0] data;
+      for (int i = 0; i < 4; i++) begin
+        data[64*i +: 64] = (4 * beat + i < count) ? words[base + 4 * beat + i] : random_word();
+      end
+      return data;
+    endfunction
+
+    function void queue_set(input int n, input int order);
+      int count [3];
+      int taken [3];
+      int total;
+      int kind;
+      count[0] = (stimulus_per_set + 3) / 4;
+      count[1] = (slots_per_set + 3) / 4;
+      count[2] = (slots_per_set + 3) / 4;
+      taken = '{0, 0, 0};
+      total = count[0] + count[1] + count[2];
+      kind = 0;
+      for (int b = 0; b < total; b++) begin
+        logic [255:0] data;
+        int gap;
+        gap = 0;
+        if (order == ORDER_BLOCKS) begin
+          kind = (taken[0] < count[0]) ? 0 : (taken[1] < count[1]) ? 1 : 2;
+        end else if (order == ORDER_INTERLEAVE) begin
+          while (taken[kind] >= count[kind]) kind = (kind + 1) % 3;
+        end else begin
+          kind = $urandom_range(0, 2);
+          while (taken[kind] >= count[kind]) kind = (kind + 1) % 3;
+          gap = ($urandom_range(0, 7) == 0) ? $urandom_range(1, 4) : 0;
+        end
+        case (kind)
+          0: data = beat_of(stimulus_words, n * stimulus_per_set, stimulus_per_set, taken[0]);
+          1: data = beat_of(expected_words, n * slots_per_set, slots_per_set, taken[1]);
+          default: data = beat_of(mask_words, n * slots_per_set, slots_per_set, taken[2]);
+        endcase
+        push_beat(data, 2'(kind), b == total - 1, gap);
+        taken[kind]++;
+        if (order == ORDER_INTERLEAVE) kind = (kind + 1) % 3;
+      end
+    endfunction
+
+    // Fail predictions
+    function void clear_predictions();
+      for (int s = 0; s < SITES; s++) begin
+        predicted[s].delete();
+        predicted_trailer[s].delete();
+      end
+    endfunction
+
+    function void predict_lane(input int s);
+      int slots;
+      slots = plan.slots_per_set();
+      predicted[s].delete();
+      predicted_trailer[s].delete();
+      for (int n = 0; n < plan.packet_count; n++) begin
+        int words;
+        log_entry_t entry;
+        words = plan.packet_payload_words(n);
+        for (int w = 0; w < words; w++) begin
+          int k;
+          word_t response;
+          word_t bits;
+          k = 15 * n + w;
+          response = device_response(plan.payload[k]);
+          if (device[s].flip_bits.exists(16 * n + w)) response ^= device[s].flip_bits[16 * n + w];
+          bits = plan.fail_bits(k, response, expected_words[k], mask_words[k]);
+          if (bits != 0 || device[s].extra_last.exists(16 * n + w)) begin
+            entry.fail_bits = bits;
+            entry.sequence_number = n;
+            entry.word_index = 4'(w);
+            entry.slot = 6'(plan.payload_slot[k]);
+            entry.error_type = (bits != 0) ? ERROR_COMPARE : ERROR_FRAMING;
+            predicted[s].push_back(entry);
+            predicted_trailer[s].push_back(1'b0);
+          end
+        end
+        if (device[s].bad_crc.exists(n) || device[s].missing_last.exists(n)) begin
+          entry.fail_bits = '0;
+          entry.sequence_number = n;
+          entry.word_index = 4'(words);
+          entry.slot = '0;
+          entry.error_type = device[s].bad_crc.exists(n) ? ERROR_CRC : ERROR_FRAMING;
+          predicted[s].push_back(entry);
+          predicted_trailer[s].push_back(1'b1);
+        end
+      end
+    endfunction
+
+    // Start a run of the planned sets
+    task start_run();
+      tx_mismatches = 0;
+      tx_index = 0;
+      tx_payload_seen = 0;
+      tx_packets_seen = 0;
+      tx_packet_words = 0;
+      tx_crc = CRC_INIT;
+      tx_allow_early_end = 1'b0;
+      tx_trailer_cycle.delete();
+      for (int s = 0; s < SITES; s++) begin
+        fail_pulses[s] = 0;
+        fail_pulse_cycle[s].delete();
+        rx_trailer_cycle[s].delete();
+        device[s].start_run();
+      end
+      tx_open = 1'b1;
+      reg_write(REG_CONTROL, 32'h1);
+    endtask
+
+    // Read one fail log entry through LOG_SELECT and LOG_DATA
+    task read_entry(input int lane, input int entry, output logic [127:0] bits);
+      logic [31:0] value;
+      for (int w = 0; w < 4; w++) begin
+        reg_write(REG_LOG_SELECT, {14'h0, 2'(w), 8'(entry), 5'h0, 3'(lane)});
+        reg_read(REG_LOG_DATA, value);
+        bits[32*w +: 32] = value;
+      end
+    endtask
+
+    task check_entry(input int lane, input int entry);
+      logic [127:0] bits;
+      logic [127:0] expected;
+      logic [127:0] care;
+      read_entry(lane, entry, bits);
+      expected = pack_entry(predicted[lane][entry]);
+      care = '1;
+      if (predicted_trailer[lane][entry]) care[105:100] = '0;
+      if ((bits & care) !== (expected & care)) begin
+        fail($sformatf("lane %0d log entry %0d: %h, expected %h", lane, entry, bits, expected));
+      end
+    endtask
+
+    // Check the end of a run against the predictions
+    task check_run(input string label, input logic [31:0] lane_status, input logic [31:0] status_care,
+                             input logic [31:0] error_flags, input bit [SITES-1:0] count_lanes, input int entries_to_read);
+      logic [31:0] value;
+      if (tx_mismatches > 0) fail($sformatf("%s: %0d stimulus words differ from the plan", label, tx_mismatches));
+      if (tx_open && tx_index != plan.tx_data.size()) begin
+        fail($sformatf("%s: %0d of %0d stimulus words sent", label, tx_index, plan.tx_data.size()));
+      end
+      tx_open = 1'b0;
+      reg_expect(REG_PACKETS, plan.packet_count, '1, {label, ": PACKETS"});
+      reg_expect(REG_LANE_STATUS, lane_status, status_care, {label, ": LANE_STATUS"});
+      reg_read(REG_ERROR, value);
+      if (value !== error_flags) fail($sformatf("%s: ERROR reads %h, expected %h", label, value, error_flags));
+      if (value != 0) begin
+        reg_write(REG_ERROR, value);
+        reg_expect(REG_ERROR, 32'h0, '1, {label, ": ERROR after clearing"});
+      end
+      for (int s = 0; s < SITES; s++) begin
+        if (!count_lanes[s]) continue;
+        if (fail_pulses[s] != predicted[s].size()) begin
+          fail($sformatf("%s: lane %0d gave %0d site_fail pulses, expected %0d", label, s, fail_pulses[s], predicted[s].size()));
+        end
+        reg_expect(REG_FAIL_COUNT + 8'(s), predicted[s].size(), '1, $sformatf("%s: FAIL_COUNT of lane %0d", label, s));
+        for (int e = 0; e < predicted[s].size() && e < entries_to_read && e < 256; e++) begin
+          check_entry(s, e);
+        end
+        if (entries_to_read > 0 && predicted[s].size() > entries_to_read) begin
+          check_entry(s, (predicted[s].size() > 256) ? 255 : predicted[s].size() - 1);
+        end
+      end
+    endtask
+
+    // Least payload rate over a window of packets, per 1000 core cycles
+    function real payload_rate(input longint cycles [$], input int first_packet, input int last_packet);
+      if (last_packet >= cycles.size() || first_packet >= last_packet) return 0.0;
+      return 1000.0 * 15.0 * (last_packet - first_packet) / real'(cycles[last_packet] - cycles[first_packet]);
+    endfunction
+
+    function real least_rate(input int first_packet, input int last_packet, input bit [SITES-1:0] lanes);
+      real rate;
+      real least;
+      least = payload_rate(tx_trailer_cycle, first_packet, last_packet);
+      for (int s = 0; s < SITES; s++) begin
+        if (!lanes[s]) continue;
+        rate = payload_rate(rx_trailer_cycle[s], first_packet, last_packet);
+        if (rate < least) least = rate;
+      end
+      return least;
+    endfunction
+
+    // Resets
+    task pulse_core_reset(input real length);
+      vif.core_rst_n = 1'b0;
+      #(length);
+      vif.core_rst_n = 1'b1;
+      reset_shadows();
+    endtask
+
+    // Bring the bench up from an unknown state
+    task bring_up(input bit low_rate);
+      logic [31:0] value;
+      vif.core_clk_sel = low_rate;
+      vif.core_rst_n = 1'b0;
+      vif.fill_rst_n = 1'b0;
+      vif.ring_rst_n = 1'b0;
+      vif.ring_in_valid = 1'b0;
+      vif.ring_in_data = '0;
+      vif.site_rx_valid = '0;
+      vif.site_rx_data = '0;
+      vif.site_rx_last = '0;
+      reset_shadows();
+      #(60.0);
+      clock_check_on = 1'b1;
+      vif.fill_rst_n = 1'b1;
+      #(3.1);
+      vif.ring_rst_n = 1'b1;
+      #(7.3);
+      vif.core_rst_n = 1'b1;
+      monitors_on = 1'b1;
+      ring_monitor_on = 1'b1;
+      core_cycles(20);
+      reg_expect(REG_ID, 32'h5DE00000 + SITES, '1, "ID");
+      reg_expect(REG_STATUS, 32'h1, '1, "STATUS after reset");
+    endtask
+
+    // Run one planned workload of back-to-back sets and return the least payload rate
+    task throughput_run(input int round_trip, input int sets, input int skew_lane, input int skew,
+                                  input string label, output real least);
+      int first_packet;
+      int last_packet;
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = round_trip + ((s == skew_lane) ? skew : 0);
+      end
+      configure(0, 63, 4, sets, ALL_LANES, 256);
+      plan_sets(sets);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < sets; n++) queue_set(n, ORDER_INTERLEAVE);
+      note($sformatf("%s: %0d sets of %0d words queued, round trip %0d", label, sets, plan.slots_per_set(), round_trip));
+      wait_fill_drained(sets * 400.0);
+      wait_idle(20000.0, label);
+      check_run(label, 32'h0, '1, 32'h0, '1, 0);
+
+      // Skip the first set and the short last packet
+      first_packet = 18;
+      last_packet = plan.packet_count - 2;
+      least = least_rate(first_packet, last_packet, '1);
+      note($sformatf("%s: packets %0d to %0d, least payload rate %0.2f per 1000 cycles", label, first_packet, last_packet, least));
+    endtask
+
+    // Tests
+    task test_workload();
+      real least;
+      int  sets;
+      random_tables(0);
+      load_tables(0, 63);
+      // Lane 3 runs 24 words behind, so any backlog growth overflows the other lanes
+      if (!$value$plusargs("sets=%d", sets)) sets = 12;
+      throughput_run(40, sets, 3, 24, "workload", least);
+      $display("FIGURE site_payload_per_kcycle %0.2f", least);
+      if (least < 937.5) fail($sformatf("payload rate %0.2f is below 937.5", least));
+    endtask
+
+    task test_round_trip();
+      real least;
+      int  round_trip;
+      if (!$value$plusargs("round_trip=%d", round_trip)) round_trip = 0;
+      random_tables(0);
+      load_tables(0, 63);
+      throughput_run(round_trip, 8, 0, 0, $sformatf("round trip %0d", round_trip), least);
+      if (least < 937.5) fail($sformatf("payload rate %0.2f is below 937.5 at round trip %0d", least, round_trip));
+
+      // Mixed advances and a partial slot range, with failing words on two lanes
+      random_tables(1);
+      balance_advances(3, 40);
+      stimulus_table[7].advance = 7'd127;
+      balance_advances(3, 40);
+      load_tables(0, 63);
+      configure(3, 40, 2, 3, ALL_LANES, 256);
+      for (int s = 0; s < SITES; s++) device[s].clear_faults();
+      device[1].flip_bits[16 * 0 + 3] = 64'h1;
+      device[1].flip_bits[16 * 4 + 14] = 64'hFFFF_0000_0000_0000;
+      device[2].flip_bits[16 * 2 + 0] = 64'h8000_0000_0000_0001;
+      plan_sets(3);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < 3; n++) queue_set(n, ORDER_RANDOM);
+      wait_idle(20000.0, "mixed advances");
+      check_run("mixed advances", 32'h0, '1, 32'h0, '1, 4);
+    endtask
+
+    task test_f_low();
+      logic [31:0] value;
+      random_tables(1);
+      balance_advances(5, 20);
+      balance_advances(0, 63);
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 17 + s;
+      end
+
+      // Schedule beats mixed into the first set while idle
+      configure(5, 20, 3, 4, ALL_LANES, 256);
+      plan_sets(4);
+      queue_table_beats(0, 31);
+      queue_set(0, ORDER_RANDOM);
+      queue_table_beats(32, 63);
+      wait_fill_drained(5000.0);
+      core_cycles(60);
+      for (int n = 1; n < 4; n++) queue_set(n, ORDER_RANDOM);
+      device[0].flip_bits[16 * 1 + 2] = random_word();
+      device[3].bad_crc[2] = 1'b1;
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      note("mixed advances, 3 loops over slots 5 to 20, 4 sets");
+      start_run();
+      reg_expect(REG_STATUS, 32'h2, 32'h3, "STATUS while running");
+      wait_idle(20000.0, "F-low run");
+      check_run("F-low run", 32'h0, '1, 32'h0, '1, 3);
+
+      // One slot, one word
+      for (int s = 0; s < SITES; s++) device[s].clear_faults();
+      balance_advances(9, 9);
+      load_tables(9, 9);
+      configure(9, 9, 1, 1, ALL_LANES, 256);
+      plan_sets(1);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      queue_set(0, ORDER_INTERLEAVE);
+      start_run();
+      wait_idle(5000.0, "single slot");
+      check_run("single slot", 32'h0, '1, 32'h0, '1, 0);
+
+      // Lanes 1 and 3 left out, their devices send nothing useful
+      configure(0, 63, 1, 2, 32'h5, 256);
+      device[1].dead = 1'b1;
+      device[3].flip_bits[5] = '1;
+      plan_sets(2);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      predicted[1].delete();
+      predicted[3].delete();
+      for (int n = 0; n < 2; n++) queue_set(n, ORDER_BLOCKS);
+      start_run();
+      wait_idle(20000.0, "two lanes");
+      check_run("two lanes", 32'h0, ~(ALL_LANES & ~32'h5), 32'h0, '1, 0);
+
+      // Abort part way through
+      configure(0, 63, 4, 2, ALL_LANES, 256);
+      for (int s = 0; s < SITES; s++) device[s].clear_faults();
+      plan_sets(2);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      for (int n = 0; n < 2; n++) queue_set(n, ORDER_INTERLEAVE);
+      start_run();
+      tx_allow_early_end = 1'b1;
+      while (!(tx_payload_seen > 200)) @(negedge vif.fill_clk);
+      reg_write(REG_CONTROL, 32'h2);
+      note($sformatf("abort written after %0d payload words", tx_payload_seen));
+      wait_idle(20000.0, "abort");
+      if (tx_open && tx_packet_words != 0) fail("no early trailer after ABORT");
+      reg_expect(REG_PACKETS, tx_packets_seen, '1, "PACKETS after abort");
+      for (int s = 0; s < SITES; s++) begin
+        if (fail_pulses[s] != 0) fail($sformatf("lane %0d failed %0d words after abort", s, fail_pulses[s]));
+      end
+      reg_expect(REG_LANE_STATUS, 32'h0, '1, "LANE_STATUS after abort");
+    endtask
+
+    task test_mode_switch();
+      int toggles [2];
+      int short_pulses;
+      bit toggling;
+      random_tables(0);
+      load_tables(0, 63);
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 30;
+      end
+      configure(0, 63, 4, 40, ALL_LANES, 256);
+      plan_sets(40);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < 40; n++) queue_set(n, ORDER_INTERLEAVE);
+      max_low_limit = 30.0;
+      toggles = '{0, 0};
+      short_pulses = 0;
+      toggling = 1'b1;
+      fork
+        begin
+          while (toggles[0] < 200 || toggles[1] < 200) begin
+            if ($urandom_range(0, 3) == 0) begin
+              // Select pulse of 0.5 to 5 ns
+              #(0.5 + 4.5 * $urandom_range(0, 1000) / 1000.0);
+              short_pulses++;
+            end else begin
+              #(5.0 + 40.0 * $urandom_range(0, 1000) / 1000.0);
+            end
+            toggles[vif.core_clk_sel]++;
+            vif.core_clk_sel = ~vif.core_clk_sel;
+            if ((toggles[0] + toggles[1]) % 100 == 0) note($sformatf("%0d select changes", toggles[0] + toggles[1]));
+          end
+          toggling = 1'b0;
+        end
+        begin
+          realtime last_rise;
+          realtime stable_since;
+          bit      last_select;
+          last_rise = 0.0;
+          stable_since = 0.0;
+          last_select = vif.core_clk_sel;
+          while (toggling) begin
+            @(posedge vif.core_clk_out);
+            if (vif.core_clk_sel != last_select) begin
+              last_select = vif.core_clk_sel;
+              stable_since = $realtime;
+            end
+            if ($realtime - stable_since > 40.0 && last_rise > stable_since + 20.0) begin
+              real period;
+              period = vif.core_clk_sel ? PLL_B_PERIOD : period_a;
+              if ($realtime - last_rise > period + 0.003 || $realtime - last_rise < period - 0.003) begin
+                fail($sformatf("core_clk_out period %0.4f ns with select %0b", $realtime - last_rise, vif.core_clk_sel));
+              end
+            end
+            last_rise = $realtime;
+          end
+        end
+      join
+      note($sformatf("%0d and %0d select changes, %0d short pulses, pulses high %0.4f to %0.4f ns, low %0.4f to %0.4f ns",
+                     toggles[0], toggles[1], short_pulses, min_high_pulse, max_high_pulse, min_low_pulse, max_low_pulse));
+      vif.core_clk_sel = 1'b0;
+      max_low_limit = 1.0e9;
+      wait_idle(40000.0, "mode switch");
+      check_run("mode switch", 32'h0, '1, 32'h0, '1, 0);
+    endtask
+
+    // Core reset tests
+    task small_set_run(input int sets, input string label);
+      configure(0, 39, 1, sets, ALL_LANES, 256);
+      plan_sets(sets);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+    endtask
+
+    task test_reset_core();
+      logic [7:0]  status;
+      logic [31:0] data;
+      bit          answered;
+      logic [63:0] frame;
+      random_tables(0);
+      load_tables(0, 63);
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 12;
+      end
+
+      // Reset in the middle of a run and of its second set
+      small_set_run(3, "interrupted");
+      start_run();
+      queue_set(0, ORDER_INTERLEAVE);
+      queue_set(1, ORDER_INTERLEAVE);
+      while (!(fill_beats_taken >= 45)) @(negedge vif.fill_clk);
+      note("core reset in mid-set");
+      fork
+        pulse_core_reset(CORE_RESET_NS);
+        begin
+          // Ring access in the first cycle after the reset ends
+          @(posedge vif.core_rst_n);
+          @(negedge vif.ring_clk);
+          ring_access(8'd2, REG_ID, 32'h0, status, data, answered);
+          if (!answered || status !== 8'd0 || data !== 32'h5DE00000 + SITES) begin
+            fail($sformatf("ID read right after core reset: answered %0b status %0d data %h", answered, status, data));
+          end
+        end
+      join
+      // Everything of the interrupted set up to its vif.fill_tlast is dropped
+      wait_fill_drained(5000.0);
+      core_cycles(100);
+      reg_expect(REG_PACKETS, 32'h0, '1, "PACKETS after core reset");
+      reg_expect(REG_SLOT_RANGE, 32'h3F00, '1, "SLOT_RANGE after core reset");
+      load_tables(0, 63);
+      small_set_run(2, "after core reset");
+      for (int n = 0; n < 2; n++) queue_set(n, ORDER_RANDOM);
+      start_run();
+      wait_idle(20000.0, "after core reset");
+      check_run("after core reset", 32'h0, '1, 32'h0, '1, 0);
+
+      // Reset in each cycle of a ring transfer
+      for (int offset = 0; offset < 24; offset++) begin
+        ring_frames.delete();
+        fork
+          ring_send({32'h0, 8'h00, REG_ID, 8'd2, 8'h00}, -1);
+          begin
+            repeat (offset) @(negedge vif.ring_clk);
+            #(1.3);
+            pulse_core_reset(CORE_RESET_NS);
+          end
+        join
+        ring_wait_frame(100, frame, answered);
+        if (!answered) begin
+          fail($sformatf("no response to a ring read with a core reset %0d cycles into it", offset));
+        end else if (frame[15:8] == 8'd0) begin
+          if (frame[63:32] !== 32'h5DE00000 + SITES) fail($sformatf("ID read %h across a core reset", frame[63:32]));
+        end else if (frame[15:8] != 8'd1) begin
+          fail($sformatf("status %0d for a ring read across a core reset", frame[15:8]));
+        end
+        while (!vif.core_rst_n) @(negedge vif.ring_clk);
+        repeat (6) @(negedge vif.ring_clk);
+        if (ring_frames.size() != 0) fail("extra ring frame after a core reset");
+      end
+      reg_expect(REG_ID, 32'h5DE00000 + SITES, '1, "ID after ring-transfer resets");
+
+      // Write in the same window: the register is either written or reset
+      for (int offset = 0; offset < 24; offset += 3) begin
+        ring_frames.delete();
+        fork
+          ring_send({32'd77, 8'h00, REG_TIMEOUT, 8'd1, 8'h00}, -1);
+          begin
+            repeat (offset) @(negedge vif.ring_clk);
+            #(2.9);
+            pulse_core_reset(CORE_RESET_NS);
+          end
+        join
+        ring_wait_frame(100, frame, answered);
+        if (!answered) fail($sformatf("no response to a ring write with a core reset %0d cycles into it", offset));
+        while (!vif.core_rst_n) @(negedge vif.ring_clk);
+        repeat (8) @(negedge vif.ring_clk);
+        reg_read(REG_TIMEOUT, data);
+        if (data != 256 && data != 77) fail($sformatf("TIMEOUT reads %0d after a write met a core reset", data));
+        if (data == 77) shadow_timeout = 77;
+        reg_expect(REG_ID, 32'h5DE00000 + SITES, '1, "ID after a write met a core reset");
+        reg_expect(REG_SLOT_RANGE, 32'h3F00, '1, "SLOT_RANGE after a write met a core reset");
+      end
+
+      // Reset in each cycle after a fill beat, with the set that holds it dropped
+      for (int offset = 0; offset < 10; offset++) begin
+        int taken;
+        load_tables(0, 39);
+        small_set_run(1, "beat");
+        queue_set(0, ORDER_INTERLEAVE);
+        taken = fill_beats_taken;
+        while (!(fill_beats_taken >= taken + 5)) @(negedge vif.fill_clk);
+        repeat (offset) @(posedge vif.fill_clk);
+        #(0.2);
+        pulse_core_reset(CORE_RESET_NS);
+        wait_fill_drained(5000.0);
+        core_cycles(40);
+        load_tables(0, 39);
+        small_set_run(1, "after beat reset");
+        queue_set(0, ORDER_RANDOM);
+        start_run();
+        wait_idle(10000.0, $sformatf("run after a reset %0d fill cycles after a beat", offset));
+        check_run($sformatf("run after a reset %0d fill cycles after a beat", offset), 32'h0, '1, 32'h0, '1, 0);
+      end
+    endtask
+
+    task test_reset_fill_ring();
+      logic [63:0] frame;
+      logic [7:0]  status;
+      logic [31:0] data;
+      bit          answered;
+      int          taken;
+      random_tables(1);
+      for (int slot = 0; slot < 64; slot++) stimulus_table[slot].advance = 7'd16;
+      load_tables(0, 63);
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 20;
+      end
+
+      // Fill reset in the middle of the second set of a run
+      configure(0, 63, 4, 3, ALL_LANES, 256);
+      plan_sets(3);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      queue_set(0, ORDER_INTERLEAVE);
+      queue_set(1, ORDER_INTERLEAVE);
+      while (!(fill_beats_taken >= 144 + 20)) @(negedge vif.fill_clk);
+      note("fill reset in mid-set");
+      fill_hold = 1'b1;
+      vif.fill_rst_n = 1'b0;
+      #(FILL_RESET_NS);
+      fill_flush();
+      vif.fill_rst_n = 1'b1;
+      fill_hold = 1'b0;
+      // The set is sent again from its first beat, in the first cycle after the reset
+      queue_set(1, ORDER_INTERLEAVE);
+      queue_set(2, ORDER_INTERLEAVE);
+      wait_idle(20000.0, "after fill reset");
+      check_run("after fill reset", 32'h0, '1, 32'h0, '1, 0);
+
+      // Fill reset in each cycle after a beat, before the run
+      for (int offset = 0; offset < 10; offset++) begin
+        configure(0, 39, 1, 1, ALL_LANES, 256);
+        plan_sets(1);
+        for (int s = 0; s < SITES; s++) predict_lane(s);
+        queue_set(0, ORDER_INTERLEAVE);
+        taken = fill_beats_taken;
+        while (!(fill_beats_taken >= taken + 7)) @(negedge vif.fill_clk);
+        repeat (offset) @(posedge vif.fill_clk);
+        #(0.11);
+        fill_hold = 1'b1;
+        vif.fill_rst_n = 1'b0;
+        if (vif.fill_tready !== 1'b0) fail("fill_tready high during fill reset");
+        #(FILL_RESET_NS);
+        fill_flush();
+        vif.fill_rst_n = 1'b1;
+        fill_hold = 1'b0;
+        queue_set(0, ORDER_RANDOM);
+        start_run();
+        wait_idle(10000.0, $sformatf("run after a fill reset %0d cycles after a beat", offset));
+        check_run($sformatf("run after a fill reset %0d cycles after a beat", offset), 32'h0, '1, 32'h0, '1, 0);
+      end
+
+      // Ring reset in each cycle of a ring write
+      note("ring reset in each cycle of a ring transfer");
+      for (int offset = 0; offset < 24; offset++) begin
+        ring_frames.delete();
+        fork
+          ring_send({32'(1000 + offset), 8'h00, REG_TIMEOUT, 8'd1, 8'h00}, -1);
+          begin
+            repeat (offset) @(negedge vif.ring_clk);
+            #(3.7);
+            vif.ring_rst_n = 1'b0;
+            #(RING_RESET_NS);
+            vif.ring_rst_n = 1'b1;
+          end
+        join
+        repeat (30) @(negedge vif.ring_clk);
+        // A response that started before the reset is cut; none may come after it
+        ring_frames.delete();
+        reg_read(REG_TIMEOUT, data);
+        if (data != shadow_timeout && data != 1000 + offset) fail($sformatf("TIMEOUT reads %0d after a write met a ring reset", data));
+        shadow_timeout = data;
+        reg_expect(REG_ID, 32'h5DE00000 + SITES, '1, "ID after a ring reset");
+        reg_expect(REG_SLOT_RANGE, {18'h0, 6'(shadow_last), 2'b00, 6'(shadow_first)}, '1, "SLOT_RANGE after a ring reset");
+      end
+
+      // A frame that starts while the reset is low is dropped whole
+      ring_frames.delete();
+      fork
+        begin
+          vif.ring_rst_n = 1'b0;
+          #(RING_RESET_NS);
+          vif.ring_rst_n = 1'b1;
+        end
+        begin
+          repeat (2) @(negedge vif.ring_clk);
+          ring_send({32'd4321, 8'h00, REG_TIMEOUT, 8'd1, 8'h00}, -1);
+        end
+      join
+      repeat (40) @(negedge vif.ring_clk);
+      if (ring_frames.size() != 0) fail("response to a frame that started during ring reset");
+      reg_expect(REG_TIMEOUT, shadow_timeout, '1, "TIMEOUT after a frame sent during ring reset");
+
+      // A frame in the first cycle after vif.ring_rst_n rises is taken
+      vif.ring_rst_n = 1'b0;
+      #(RING_RESET_NS);
+      @(negedge vif.ring_clk);
+      vif.ring_rst_n = 1'b1;
+      ring_access(8'd2, REG_ID, 32'h0, status, data, answered);
+      if (!answered || status !== 8'd0 || data !== 32'h5DE00000 + SITES) begin
+        fail($sformatf("ID read in the first cycle after ring reset: answered %0b status %0d data %h", answered, status, data));
+      end
+
+      // Ring reset alone during traffic leaves the run alone
+      configure(0, 63, 4, 2, ALL_LANES, 300);
+      plan_sets(2);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      for (int n = 0; n < 2; n++) queue_set(n, ORDER_INTERLEAVE);
+      start_run();
+      core_cycles(150);
+      vif.ring_rst_n = 1'b0;
+      #(RING_RESET_NS);
+      vif.ring_rst_n = 1'b1;
+      wait_idle(20000.0, "ring reset during traffic");
+      check_run("ring reset during traffic", 32'h0, '1, 32'h0, '1, 0);
+    endtask
+
+    task test_reset_all();
+      random_tables(0);
+      load_tables(0, 63);
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 25;
+      end
+      for (int round = 0; round < 3; round++) begin
+        configure(0, 63, 2, 3, ALL_LANES, 256);
+        plan_sets(3);
+        for (int s = 0; s < SITES; s++) predict_lane(s);
+        start_run();
+        for (int n = 0; n < 3; n++) queue_set(n, ORDER_RANDOM);
+        core_cycles(100 + 150 * round);
+        note($sformatf("all resets together, round %0d", round));
+        fill_hold = 1'b1;
+        fork
+          pulse_core_reset(CORE_RESET_NS);
+          begin
+            vif.fill_rst_n = 1'b0;
+            #(FILL_RESET_NS);
+            fill_flush();
+            vif.fill_rst_n = 1'b1;
+          end
+          begin
+            vif.ring_rst_n = 1'b0;
+            #(RING_RESET_NS);
+            vif.ring_rst_n = 1'b1;
+          end
+        join
+        fill_hold = 1'b0;
+        ring_monitor_on = 1'b1;
+        core_cycles(30);
+        reg_expect(REG_STATUS, 32'h1, '1, "STATUS after all resets");
+        reg_expect(REG_LANE_ENABLE, ALL_LANES, '1, "LANE_ENABLE after all resets");
+        load_tables(0, 63);
+        configure(0, 63, 2, 2, ALL_LANES, 256);
+        plan_sets(2);
+        for (int s = 0; s < SITES; s++) predict_lane(s);
+        for (int n = 0; n < 2; n++) queue_set(n, ORDER_INTERLEAVE);
+        start_run();
+        wait_idle(20000.0, "after all resets");
+        check_run("after all resets", 32'h0, '1, 32'h0, '1, 0);
+      end
+    endtask
+
+    // Error tests
+    task error_run(input int sets, input int loops, input logic [31:0] lanes, input int timeout,
+                             input logic [31:0] lane_status, input logic [31:0] error_flags,
+                             input bit [SITES-1:0] count_lanes, input string label);
+      configure(0, 63, loops, sets, lanes, timeout);
+      plan_sets(sets);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < sets; n++) queue_set(n, ORDER_INTERLEAVE);
+      note(label);
+      wait_idle(40000.0, label);
+      check_run(label, lane_status, '1, error_flags, count_lanes, 2);
+    endtask
+
+    task test_lane_errors();
+      random_tables(0);
+      load_tables(0, 63);
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 20;
+      end
+
+      device[3].dead = 1'b1;
+      error_run(2, 2, ALL_LANES, 256, lane_cause(3, CAUSE_LATE), 32'h0, ALL_LANES & ~(1 << 3), "dead lane 3");
+
+      device[3].dead = 1'b0;
+      device[1].extra_delay = 33;
+      error_run(2, 2, ALL_LANES, 256, lane_cause(1, CAUSE_LATE), 32'h0, ALL_LANES & ~(1 << 1), "lane 1 33 words late");
+
+      // Common pause longer than the time-out
+      device[1].extra_delay = 0;
+      configure(0, 63, 2, 2, ALL_LANES, 60);
+      plan_sets(2);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      queue_set(0, ORDER_INTERLEAVE);
+      wait_fill_drained(5000.0);
+      note("common stimulus pause");
+      #(600.0);
+      queue_set(1, ORDER_INTERLEAVE);
+      wait_idle(20000.0, "common pause");
+      check_run("common pause", 32'h0, '1, 32'h0, '1, 0);
+
+      // Only lane 0 enabled and dead
+      device[0].dead = 1'b1;
+      error_run(1, 1, 32'h1, 100, lane_cause(0, CAUSE_TIMEOUT), 32'h0, 0, "lane 0 alone and dead");
+      if (fail_pulses[0] != 0) fail("site_fail from a dead lane");
+      device[0].dead = 1'b0;
+      error_run(1, 1, ALL_LANES, 256, 32'h0, 32'h0, ALL_LANES, "run after the dead lane");
+
+      // Expected words held back until every lane overflows
+      configure(0, 63, 2, 1, ALL_LANES, 5000);
+      plan_sets(1);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      queue_set(0, ORDER_BLOCKS);
+      fill_hold = 1'b0;
+      while (!(fill_beats_taken > 0 && fill_queue.size() <= 128)) @(negedge vif.fill_clk);
+      fill_hold = 1'b1;
+      note("expected words held back");
+      core_cycles(400);
+      fill_hold = 1'b0;
+      wait_idle(20000.0, "expected words held back");
+      check_run("expected words held back", (ALL_LANES << CAUSE_OVERFLOW) | ALL_LANES, '1, 32'h2, 0, 0);
+    endtask
+
+    task test_packet_errors();
+      logic [31:0] value;
+      logic [31:0] lane_status;
+      random_tables(0);
+      load_tables(0, 63);
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 64;
+      end
+
+      // Flips inside and outside the compared bits, a bad CRC, a missing flag on the last trailer
+      configure(0, 63, 1, 2, ALL_LANES, 256);
+      plan_sets(2);
+      device[0].flip_bits[16 * 0 + 0] = 64'h1;
+      device[0].flip_bits[16 * 3 + 7] = random_word();
+      device[0].flip_bits[16 * 5 + 14] = benes_forward(~(mask_words[89] & response_table[plan.payload_slot[89]].valid_mask),
+                                                        response_table[plan.payload_slot[89]].settings);
+      device[1].bad_crc[1] = 1'b1;
+      device[1].bad_crc[8] = 1'b1;
+      device[2].missing_last[plan.packet_count - 1] = 1'b1;
+      device[3].flip_bits[16 * 2 + 2] = 64'h8000_0000_0000_0000;
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < 2; n++) queue_set(n, ORDER_RANDOM);
+      note("bit flips, bad CRC, missing trailer flag");
+      wait_idle(20000.0, "trailer faults");
+      check_run("trailer faults", 32'h0, '1, 32'h0, '1, 4);
+
+      // Bad sequence on lane 1
+      for (int s = 0; s < SITES; s++) device[s].clear_faults();
+      device[1].bad_sequence[2] = 1'b1;
+      error_run(1, 2, ALL_LANES, 256, lane_cause(1, CAUSE_SEQUENCE), 32'h0, ALL_LANES, "bad sequence on lane 1");
+
+      // Stray word while idle
+      for (int s = 0; s < SITES; s++) device[s].clear_faults();
+      stray_word = random_word();
+      stray_site = 0;
+      stray_request = 1'b1;
+      core_cycles(50);
+      reg_expect(REG_LANE_STATUS, lane_cause(0, CAUSE_STRAY) | lane_cause(1, CAUSE_SEQUENCE), '1, "LANE_STATUS after a stray word");
+      for (int s = 0; s < SITES; s++) begin
+        if (fail_pulses[s] != 0) fail($sformatf("site_fail on lane %0d after a stray word", s));
+      end
+
+      // Repeated packets on lane 0 disable lane 0 alone
+      device[0].repeat_packet[3] = 1'b1;
+      device[0].repeat_packet[4] = 1'b1;
+      error_run(2, 2, ALL_LANES, 256, lane_cause(0, CAUSE_SEQUENCE), 32'h0, ALL_LANES & ~1, "repeated packets on lane 0");
+      if (fail_pulses[0] > 16) fail($sformatf("lane 0 failed %0d words after its repeated packet", fail_pulses[0]));
+
+      // Extra trailer flag on a payload word
+      for (int s = 0; s < SITES; s++) device[s].clear_faults();
+      device[2].extra_last[16 * 1 + 4] = 1'b1;
+      configure(0, 63, 1, 1, ALL_LANES, 256);
+      plan_sets(1);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      queue_set(0, ORDER_INTERLEAVE);
+      wait_idle(20000.0, "extra trailer flag");
+      reg_read(REG_LANE_STATUS, lane_status);
+      // The flagged word is either logged as framing or taken as a trailer with a bad sequence
+      if (lane_status == 32'h0) begin
+        check_run("extra trailer flag", 32'h0, '1, 32'h0, '1, 1);
+      end else begin
+        note("extra trailer flag taken as a trailer");
+        for (int s = 0; s < SITES; s++) if (s != 2) predicted[s].delete();
+        predicted[2].delete();
+        check_run("extra trailer flag", lane_cause(2, CAUSE_SEQUENCE), '1, 32'h0, ALL_LANES & ~(1 << 2), 0);
+      end
+
+      // Full fail log, and log reads while the lane writes
+      for (int s = 0; s < SITES; s++) device[s].clear_faults();
+      configure(0, 63, 4, 2, ALL_LANES, 256);
+      plan_sets(2);
+      for (int k = 30; k < 330; k++) begin
+        int n;
+        int w;
+        n = k / 15;
+        w = k % 15;
+        device[0].flip_bits[16 * n + w] = benes_forward(64'h1 << (k % 64), response_table[plan.payload_slot[k]].settings);
+        device[1].flip_bits[16 * n + w] = '1;
+      end
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      reg_write(REG_LOG_SELECT, 32'h0002_0000);
+      start_run();
+      for (int n = 0; n < 2; n++) queue_set(n, ORDER_INTERLEAVE);
+      while (!(tx_payload_seen >= 30)) @(negedge vif.fill_clk);
+      note("fail log reads during lane writes");
+      for (int i = 0; i < 3; i++) begin
+        reg_read(REG_LOG_DATA, value);
+        if (predicted[0].size() > 0 && value !== predicted[0][0].sequence_number) begin
+          fail($sformatf("LOG_DATA of lane 0 entry 0 reads %h during logging, expected %h", value, predicted[0][0].sequence_number));
+        end
+      end
+      wait_idle(20000.0, "full fail log");
+      check_run("full fail log", 32'h0, '1, 32'h0, '1, 2);
+    endtask
+
+    task test_schedule();
+      logic [31:0] value;
+      slot_t       saved_stimulus;
+      slot_t       saved_response;
+      random_tables(0);
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 10;
+      end
+      for (int slot = 0; slot < 64; slot++) response_table[slot].valid_mask = '1;
+      load_tables(0, 63);
+
+      // Sets of 40 words sent as stimulus, then expected, then mask, with masks that change every set
+      configure(0, 39, 1, 6, ALL_LANES, 256);
+      plan_sets(6);
+      for (int n = 0; n < 6; n++) begin
+        for (int i = 0; i < 40; i++) begin
+          int k;
+          word_t good;
+          k = 40 * n + i;
+          mask_words[k] = (n % 2 == 0) ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_0000_0000;
+          mask_words[k] ^= random_word() & random_word() & random_word() & 64'hFFFF_0000_FFFF_0000;
+          good = plan.passing_expected(k, device_response(plan.payload[k]));
+          expected_words[k] = good ^ (random_word() & ~mask_words[k]);
+          if (i % 3 == 0) begin
+            int packet;
+            int word;
+            int bit_index;
+            packet = k / 15;
+            word = k % 15;
+            // Lane 2 flips a bit that only the other set's mask compares, lane 3 one that this mask compares
+            bit_index = (n % 2 == 0) ? 40 + (i % 20) : 4 + (i % 20);
+            if (!mask_words[k][bit_index]) device[2].flip_bits[16 * packet + word] = benes_forward(64'h1 << bit_index, response_table[plan.payload_slot[k]].settings);
+            bit_index = (n % 2 == 0) ? 4 + (i % 20) : 40 + (i % 20);
+            if (mask_words[k][bit_index]) device[3].flip_bits[16 * packet + word] = benes_forward(64'h1 << bit_index, response_table[plan.payload_slot[k]].settings);
+          end
+        end
+      end
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      if (predicted[2].size() != 0 || predicted[3].size() == 0) fail("old mask case not set up");
+      start_run();
+      for (int n = 0; n < 6; n++) queue_set(n, ORDER_BLOCKS);
+      note("sets sent in blocks, masks change every set");
+      wait_idle(20000.0, "old mask");
+      reg_read(REG_ERROR, value);
+      if (value[1]) begin
+        note("EXP_WAIT was set");
+        reg_write(REG_ERROR, 32'h2);
+      end
+      check_run("old mask", 32'h0, '1, 32'h0, '1, 3);
+
+      // Schedule beats while responses are still owed
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 1500;
+      end
+      configure(0, 63, 1, 1, ALL_LANES, 4000);
+      plan_sets(1);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      queue_set(0, ORDER_INTERLEAVE);
+      while (!(tx_index == plan.tx_data.size())) @(negedge vif.fill_clk);
+      note("last stimulus word sent, responses owed");
+      reg_expect(REG_STATUS, 32'h4, 32'h7, "STATUS while draining");
+      saved_stimulus = stimulus_table[5];
+      saved_response = response_table[5];
+      stimulus_table[5].settings = ~saved_stimulus.settings;
+      response_table[5].settings = ~saved_response.settings;
+      queue_table_beats(5, 5);
+      wait_fill_drained(2000.0);
+      stimulus_table[5] = saved_stimulus;
+      response_table[5] = saved_response;
+      reg_write(REG_CONTROL, 32'h1);
+      core_cycles(200);
+      if (tx_index != plan.tx_data.size()) fail("START while draining was taken");
+      wait_idle(20000.0, "draining");
+      check_run("draining", 32'h0, '1, 32'h1, '1, 2);
+
+      // The dropped beats left the tables as they were
+      for (int s = 0; s < SITES; s++) device[s].round_trip = 5;
+      configure(0, 63, 1, 1, ALL_LANES, 256);
+      plan_sets(1);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      queue_set(0, ORDER_INTERLEAVE);
+      wait_idle(20000.0, "after dropped schedule beats");
+      check_run("after dropped schedule beats", 32'h0, '1, 32'h0, '1, 0);
+
+      // Schedule beat during a running run
+      configure(0, 63, 2, 2, ALL_LANES, 256);
+      plan_sets(2);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      queue_set(0, ORDER_INTERLEAVE);
+      while (!(tx_payload_seen > 50)) @(negedge vif.fill_clk);
+      push_beat(schedule_beat(1'b0, 1'b0, 0, stimulus_table[1], '0), 2'd3, 1'b0, 0);
+      queue_set(1, ORDER_INTERLEAVE);
+      wait_idle(20000.0, "schedule beat while running");
+      check_run("schedule beat while running", 32'h0, '1, 32'h1, '1, 0);
+    endtask
+
+    task test_ring();
+      logic [63:0] frame;
+      bit          answered;
+      logic [7:0]  status;
+      logic [31:0] data;
+
+      // Reset values
+      note("reset values");
+      reg_expect(REG_CONTROL, 32'h0, '1, "CONTROL");
+      reg_expect(REG_SLOT_RANGE, 32'h3F00, '1, "SLOT_RANGE");
+      reg_expect(REG_LOOPS, 32'h1, '1, "LOOPS");
+      reg_expect(REG_SET_COUNT, 32'h1, '1, "SET_COUNT");
+      reg_expect(REG_LANE_ENABLE, ALL_LANES, '1, "LANE_ENABLE");
+      reg_expect(REG_LANE_STATUS, 32'h0, '1, "LANE_STATUS");
+      reg_expect(REG_TIMEOUT, 32'd256, '1, "TIMEOUT");
+      reg_expect(REG_ERROR, 32'h0, '1, "ERROR");
+      reg_expect(REG_PACKETS, 32'h0, '1, "PACKETS");
+      reg_expect(REG_LOG_SELECT, 32'h0, '1, "LOG_SELECT");
+      for (int s = 0; s < SITES; s++) reg_expect(REG_FAIL_COUNT + 8'(s), 32'h0, '1, "FAIL_COUNT");
+
+      // Field widths and reserved bits
+      note("field widths");
+      reg_write(REG_SLOT_RANGE, 32'hFFFF_FFFF);
+      reg_expect(REG_SLOT_RANGE, 32'h3F3F, '1, "SLOT_RANGE fields");
+      reg_write(REG_LOOPS, 32'hFFFF_FFFF);
+      reg_expect(REG_LOOPS, 32'h1FF, '1, "LOOPS field");
+      reg_write(REG_SET_COUNT, 32'hFFFF_FFFF);
+      reg_expect(REG_SET_COUNT, 32'hFFFF, '1, "SET_COUNT field");
+      reg_write(REG_TIMEOUT, 32'hFFFF_FFFF);
+      reg_expect(REG_TIMEOUT, 32'hFFFF, '1, "TIMEOUT field");
+      reg_write(REG_LANE_ENABLE, 32'hFFFF_FFFF);
+      reg_expect(REG_LANE_ENABLE, ALL_LANES, '1, "LANE_ENABLE field");
+      reg_write(REG_LOG_SELECT, 32'hFFFF_FFFF);
+      reg_expect(REG_LOG_SELECT, 32'h0003_FF07, '1, "LOG_SELECT fields");
+      reg_write(REG_SLOT_RANGE, 32'h2A15);
+      reg_write(REG_LOOPS, 32'h0AB);
+      reg_write(REG_SET_COUNT, 32'h1234);
+      reg_write(REG_TIMEOUT, 32'h0F0F);
+      reg_write(REG_LANE_ENABLE, 32'h5);
+      reg_expect(REG_SLOT_RANGE, 32'h2A15, '1, "SLOT_RANGE");
+      reg_expect(REG_LOOPS, 32'h0AB, '1, "LOOPS");
+      reg_expect(REG_SET_COUNT, 32'h1234, '1, "SET_COUNT");
+      reg_expect(REG_TIMEOUT, 32'h0F0F, '1, "TIMEOUT");
+      reg_expect(REG_LANE_ENABLE, 32'h5, '1, "LANE_ENABLE");
+
+      // Read-only registers and unused addresses
+      note("read-only and unused addresses");
+      reg_write(REG_ID, 32'h1234_5678);
+      reg_expect(REG_ID, 32'h5DE00000 + SITES, '1, "ID after a write");
+      reg_write(REG_STATUS, 32'h0);
+      reg_expect(REG_STATUS, 32'h1, '1, "STATUS after a write");
+      reg_write(8'h0D, 32'hDEAD_BEEF);
+      reg_expect(8'h0D, 32'h0, '1, "unused address 0x0D");
+      reg_write(8'h14, 32'hDEAD_BEEF);
+      reg_expect(8'h14, 32'h0, '1, "unused address 0x14");
+      reg_expect(8'hFF, 32'h0, '1, "unused address 0xFF");
+      reg_expect(REG_TIMEOUT, 32'h0F0F, '1, "TIMEOUT after writes elsewhere");
+
+      // Bad command
+      note("bad command");
+      ring_access(8'd7, REG_TIMEOUT, 32'h1, status, data, answered);
+      if (!answered || status !== 8'd2) fail($sformatf("bad command answered %0b with status %0d", answered, status));
+      reg_expect(REG_TIMEOUT, 32'h0F0F, '1, "TIMEOUT after a bad command");
+
+      // Requests for other nodes pass with the hop count one lower, responses pass unchanged
+      note("frames for other nodes");
+      ring_frames.delete();
+      ring_send(64'h1122_3344_0003_0205, -1);
+      ring_wait_frame(40, frame, answered);
+      if (!answered || frame !== 64'h1122_3344_0003_0204) fail($sformatf("passed request %h", frame));
+      ring_send(64'hAABB_CCDD_0006_0083, -1);
+      ring_wait_frame(40, frame, answered);
+      if (!answered || frame !== 64'hAABB_CCDD_0006_0083) fail($sformatf("passed response %h", frame));
+      reg_expect(REG_TIMEOUT, 32'h0F0F, '1, "TIMEOUT after passed frames");
+
+      // A frame with a gap is dropped
+      note("frame with a gap");
+      ring_frames.delete();
+      ring_send({32'd99, 8'h00, REG_TIMEOUT, 8'd1, 8'h00}, 4);
+      repeat (40) @(negedge vif.ring_clk);
+      if (ring_frames.size() != 0) fail("response to a frame with a gap");
+      reg_expect(REG_TIMEOUT, 32'h0F0F, '1, "TIMEOUT after a frame with a gap");
+
+      // A frame while the node is answering is dropped and flagged
+      note("frame while answering");
+      ring_frames.delete();
+      ring_send({32'd55, 8'h00, REG_TIMEOUT, 8'd1, 8'h00}, -1);
+      ring_send({32'd66, 8'h00, REG_LOOPS, 8'd1, 8'h00}, -1);
+      repeat (60) @(negedge vif.ring_clk);
+      if (ring_frames.size() != 1) fail($sformatf("%0d responses to two frames back to back", ring_frames.size()));
+      ring_frames.delete();
+      reg_expect(REG_TIMEOUT, 32'd55, '1, "TIMEOUT after back-to-back frames");
+      reg_expect(REG_LOOPS, 32'h0AB, '1, "LOOPS after a dropped frame");
+      reg_expect(REG_ERROR, 32'h4, '1, "ERROR.RING_OVERRUN");
+      reg_write(REG_ERROR, 32'h3);
+      reg_expect(REG_ERROR, 32'h4, '1, "ERROR after clearing other bits");
+      reg_write(REG_ERROR, 32'h4);
+      reg_expect(REG_ERROR, 32'h0, '1, "ERROR after clearing");
+
+      // A run with writes to the run registers while it goes on
+      note("writes during a run");
+      random_tables(0);
+      load_tables(0, 63);
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 8;
+      end
+      reset_shadows();
+      shadow_first = 'h15;
+      shadow_last = 'h2A;
+      shadow_loops = 'hAB;
+      shadow_sets = 'h1234;
+      shadow_timeout = 55;
+      shadow_lanes = 5;
+      configure(0, 63, 2, 2, ALL_LANES, 256);
+      plan_sets(2);
+      device[2].flip_bits[16 * 7 + 1] = 64'hF0;
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < 2; n++) queue_set(n, ORDER_RANDOM);
+      reg_write(REG_LOOPS, 32'h1);
+      reg_write(REG_SLOT_RANGE, 32'h0700);
+      reg_write(REG_LANE_ENABLE, 32'h1);
+      wait_idle(20000.0, "writes during a run");
+      check_run("writes during a run", 32'h0, '1, 32'h0, '1, 1);
+
+      // The new values apply to the next run
+      shadow_loops = 1;
+      shadow_first = 0;
+      shadow_last = 7;
+      shadow_lanes = 1;
+      configure(0, 7, 1, 1, 32'h1, 256);
+      plan_sets(1);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      queue_set(0, ORDER_INTERLEAVE);
+      wait_idle(20000.0, "run with the new values");
+      check_run("run with the new values", 32'h0, ~(ALL_LANES & ~32'h1), 32'h0, '1, 1);
+    endtask
+
+    // Start the monitors and run one test
+    task run();
+      if (!$value$plusargs("period_ns=%f", period_a)) period_a = 0.7092;
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      error_count = 0;
+      $display("pectolite_sde_tb: test %s, pll_a period %0.4f ns", test_name, period_a);
+      fork
+        pulse_monitor();
+        reset_sampler();
+        reset_flusher();
+        core_monitor();
+        fill_driver();
+        ring_monitor();
+      join_none
+      bring_up(test_name == "f_low");
+      case (test_name)
+        "workload":        test_workload();
+        "round_trip":      test_round_trip();
+        "f_low":           test_f_low();
+        "mode_switch":     test_mode_switch();
+        "reset_core":      test_reset_core();
+        "reset_fill_ring": test_reset_fill_ring();
+        "reset_all":       test_reset_all();
+        "lane_errors":     test_lane_errors();
+        "packet_errors":   test_packet_errors();
+        "schedule":        test_schedule();
+        "ring":            test_ring();
+        default:           fail($sformatf("unknown test %s", test_name));
+      endcase
+      note($sformatf("done, %0d core cycles, core_clk_out pulses at least %0.4f ns high and %0.4f ns low",
+                     core_cycle, min_high_pulse, min_low_pulse));
+      finish_bench();
+    endtask
+
+  endclass
+
+endpackage
