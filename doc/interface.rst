@@ -241,7 +241,8 @@ described below, and ``site_tx_valid`` and ``site_fail`` are 0.
 
 After a core reset alone
   The core is cleared: no run is active, every buffer half is empty, the
-  configuration registers return to their reset values. The fill side keeps
+  configuration registers return to their reset values. The schedule tables
+  keep their contents, so they need not be loaded again. The fill side keeps
   its in-set flag. If a set was only partly accepted when the core reset
   came, every beat after the reset up to and including the next
   ``fill_tlast`` is accepted and dropped, so that the rest of the interrupted
@@ -250,8 +251,9 @@ After a core reset alone
 
 After a fill reset alone
   The fill side is cleared, including the in-set flag. The core empties the
-  FIFO through the flush handshake and drops a set that was not closed by
-  ``fill_tlast``. A run in progress waits for stimulus, as it would for a
+  FIFO through the flush handshake, so every beat still in the FIFO is
+  dropped, closed sets included, and the core drops a set whose writes into
+  the buffers were not closed by ``fill_tlast``. A run in progress waits for stimulus, as it would for a
   slow fill. Note that the two dispatcher cursors can be in different sets
   when the reset comes. If a set's stimulus was already complete but its
   expected or mask words were not, the stimulus half is kept and the
@@ -413,6 +415,13 @@ payload.
 Latency: the payload word of a slot reaches ``site_tx_data`` at most 12
 cycles after the slot starts in the sequencer.
 
+The stimulus never runs more than 16 payload words ahead of the expected and
+mask words written by the fill: a slot waits until the expected and mask
+words of the payload word 16 places before it are written. With any order of
+beat types the responses therefore wait in the alignment FIFOs for at most
+about 16 words. With the three types interleaved evenly, the expected and mask
+words are written well ahead and this rule never holds a slot back.
+
 Responses
 ---------
 
@@ -447,8 +456,9 @@ and its cause flag set in ``LANE_STATUS``, in these cases:
    * - stray
      - A word arrives while the lane is owed nothing
    * - sequence
-     - A trailer arrives whose sequence number differs from the lane's own
-       count of packets received
+     - A word arrives with ``site_rx_last`` = 1 whose sequence number (bits
+       31:0) differs from the lane's own count of such words received in
+       this run
    * - timeout
      - The lane is owed words and has received none for ``TIMEOUT`` cycles
    * - late
@@ -457,7 +467,8 @@ and its cause flag set in ``LANE_STATUS``, in these cases:
        empty and owed words
 
 A lane may therefore trail another enabled lane by up to 29 words, and at 30
-it is disabled as late. If a lane holds 29 unclaimed words, a word arrives
+it is disabled as late. This limit includes any words that wait for expected
+and mask words (at most 16, see above). If a lane holds 29 unclaimed words, a word arrives
 there with no release and no lane is late, the full lane itself is disabled
 with the overflow cause. The remaining FIFO entries hold the arriving word
 and the words claimed by releases in flight, so no word is lost. ``TIMEOUT``
@@ -489,11 +500,12 @@ entry addresses 0 to 255 in order. At 256 entries logging stops, and
    * - 63:0
      - Failing bits (0 for a trailer entry)
    * - 95:64
-     - Packet sequence number (the lane's count of released packets)
+     - Packet sequence number: the lane's count of released trailers before
+       this word
    * - 99:96
      - Word index in the packet, 0 to 15
    * - 105:100
-     - Slot index
+     - Slot index (of no meaning in a trailer entry)
    * - 107:106
      - Error type: 0 compare, 1 CRC, 2 sequence, 3 framing
    * - 127:108
@@ -512,9 +524,12 @@ Configuration ring
 ------------------
 
 The ring carries frames of 8 bytes, one byte per ``ring_clk`` cycle, with
-``ring_in_valid`` high for all 8. A frame whose bytes do not arrive on
-consecutive cycles is dropped. Bytes pass through the node with one cycle of
-delay.
+``ring_in_valid`` high for all 8. Bytes pass through the node with one cycle
+of delay. The node takes each run of consecutive valid bytes that follows an
+idle cycle as a new frame. A run shorter than 8 bytes is a broken frame: the
+node makes no register access and sends no response for it, and whatever part
+of it the node passes on is broken as well, so the next node drops it too. A
+frame with a gap therefore leaves only broken frames on ``ring_out``.
 
 .. list-table::
    :header-rows: 1
