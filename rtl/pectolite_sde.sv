@@ -105,9 +105,12 @@ module pectolite_sde #(
       .rst_n_out (rst_fill_n)
   );
 
+  // Release the far copies of the core reset only after the core itself,
+  // because the core clock is stopped during reset and the core's side of
+  // each handshake is undefined until its first edges.
   sde_reset_sync u_fill_core_reset_sync (
       .clk       (fill_domain_clk),
-      .rst_n_in  (core_rst_n),
+      .rst_n_in  (rst_core_n),
       .rst_n_out (rst_fill_core_n)
   );
 
@@ -119,7 +122,7 @@ module pectolite_sde #(
 
   sde_reset_sync u_ring_core_reset_sync (
       .clk       (ring_domain_clk),
-      .rst_n_in  (core_rst_n),
+      .rst_n_in  (rst_core_n),
       .rst_n_out (rst_ring_core_n)
   );
 

@@ -115,3 +115,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location during layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2*"]
+reason = "the core's own synchronized reset, which releases the fill and ring copies of the core reset only after the core has left reset"
