@@ -300,7 +300,11 @@ A pattern set is all the stimulus, expected and mask beats up to and
 including the beat with ``fill_tlast`` = 1. The beats of the three types may
 come in any order and interleave freely. Within one type, beats are taken in
 stream order, and word ``4*n+i`` of a type is word ``i`` of its ``n``-th beat
-in the set. A set holds at most 64 beats of each type (256 words).
+in the set. A set holds at most 64 beats of each type (256 words). Every
+word of every stimulus beat is part of the stimulus stream, so a set's
+stimulus is always a whole number of beats. A set's expected and mask words
+beyond its ``N`` slots are written and never read. A set's stimulus is sent
+only once the set is closed.
 
 Schedule beats are not part of a set and are not counted by ``fill_tlast``.
 They pass the dispatcher in stream order with the stimulus beats, so send
@@ -466,9 +470,17 @@ and its cause flag set in ``LANE_STATUS``, in these cases:
        a word arrives there in a cycle with no release, while this lane is
        empty and owed words
 
-A lane may therefore trail another enabled lane by up to 29 words, and at 30
-it is disabled as late. This limit includes any words that wait for expected
-and mask words (at most 16, see above). If a lane holds 29 unclaimed words, a word arrives
+A lane counts as empty in a cycle only if no word arrives there in that
+cycle. A lane may therefore trail another enabled lane by up to 29 words, and
+at 30 it is disabled as late. This limit includes any words that wait for
+expected and mask words (at most 16, see above), so with a skew of more than
+about 13 words and a fill that sends expected and mask words late, the
+leading lane can fill while every lane holds words. It is then disabled with
+the overflow cause and ``ERROR.EXP_WAIT`` is set.
+
+Full throughput holds for round trips of up to 64 core cycles. Longer round
+trips work at a lower rate, because the expected and mask halves are freed
+later, and are bounded only by ``TIMEOUT``. If a lane holds 29 unclaimed words, a word arrives
 there with no release and no lane is late, the full lane itself is disabled
 with the overflow cause. The remaining FIFO entries hold the arriving word
 and the words claimed by releases in flight, so no word is lost. ``TIMEOUT``
@@ -500,8 +512,8 @@ entry addresses 0 to 255 in order. At 256 entries logging stops, and
    * - 63:0
      - Failing bits (0 for a trailer entry)
    * - 95:64
-     - Packet sequence number: the lane's count of released trailers before
-       this word
+     - Packet sequence number: the lane's count of words released at
+       trailer positions before this word, whether flagged or not
    * - 99:96
      - Word index in the packet, 0 to 15
    * - 105:100
@@ -593,7 +605,8 @@ Registers are 32 bits wide. Reserved bits read as 0.
      - 0 ``START`` (write 1 to start a run), 1 ``ABORT`` (write 1 to end
        the run after the current slot, closing the packet with its trailer;
        the unread words of the current sets stay in the buffers, so apply a
-       core reset before the next run); both may be written together
+       core reset before the next run); both written together while idle
+       send no slot and leave the engine idle
    * - 0x02
      - ``STATUS``
      - RO
@@ -625,8 +638,9 @@ Registers are 32 bits wide. Reserved bits read as 0.
      - ``LANE_STATUS``
      - RO
      - 0
-     - One bit per lane and cause: lane ``s`` at bit ``s`` (enabled at
-       the run start and disabled since), ``5+s`` (stray), ``10+s``
+     - One bit per lane and cause, all 0 for a lane not enabled at the run
+       start: lane ``s`` at bit ``s`` (enabled at the run start and disabled
+       since), ``5+s`` (stray), ``10+s``
        (sequence), ``15+s`` (timeout), ``20+s`` (late), ``25+s``
        (overflow); cleared when a run starts
    * - 0x08
