@@ -79,18 +79,20 @@ module pectolite_sde_tb;
     end
   end
 
-  // Sample fill_tready just before each rising edge, so that the driver sees the value that the edge takes
+  // Sample fill_tready and the resets just before each rising edge, so that the driver sees what the edge takes
 
   initial begin : fill_generator
     real edge_time;
     bus.fill_clk = 1'b0;
     bus.fill_ready_at_edge = 1'b0;
+    bus.fill_reset_at_edge = 1'b1;
     edge_time = 0.263;
     forever begin
       edge_time += FILL_PERIOD / 2.0;
       #(edge_time - $realtime);
       if (!bus.fill_clk) begin
         bus.fill_ready_at_edge = (bus.fill_tready === 1'b1);
+        bus.fill_reset_at_edge = !bus.fill_rst_n || !bus.core_rst_n;
       end
       bus.fill_clk = ~bus.fill_clk;
     end

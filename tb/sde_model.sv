@@ -45,11 +45,11 @@ package sde_model_pkg;
 
   // Lane status cause offsets
   localparam int CAUSE_DISABLED = 0;
-  localparam int CAUSE_STRAY    = 8;
-  localparam int CAUSE_SEQUENCE = 12;
-  localparam int CAUSE_TIMEOUT  = 16;
+  localparam int CAUSE_STRAY    = 5;
+  localparam int CAUSE_SEQUENCE = 10;
+  localparam int CAUSE_TIMEOUT  = 15;
   localparam int CAUSE_LATE     = 20;
-  localparam int CAUSE_OVERFLOW = 24;
+  localparam int CAUSE_OVERFLOW = 25;
 
   // Every function here is kept out of line, because inlined and unrolled at each call the
   // simulator's C++ output grew too large to compile

@@ -266,11 +266,28 @@ package sde_tb_env_pkg;
         tx_packet_words = 0;
         tx_crc = CRC_INIT;
       end else begin
+        check_throttle(tx_payload_seen);
         tx_payload_seen++;
         tx_packet_words++;
         tx_crc = crc32_word(tx_crc, data);
       end
       tx_index++;
+    endfunction
+
+    // A payload word may leave only once the fill has taken the expected and mask words 16 places before it
+    int throttle_misses;
+
+    function void check_throttle(input int k);
+      if (k < 16) return;
+      if (taken_through[1] <= k - 16 || taken_through[2] <= k - 16) begin
+        throttle_misses++;
+        if (throttle_misses <= 3) begin
+          fail($sformatf("payload word %0d sent with expected words 0 to %0d and mask words 0 to %0d taken by the fill",
+                         k, taken_through[1] - 1, taken_through[2] - 1));
+        end else begin
+          error_count++;
+        end
+      end
     endfunction
 
     // Wait on the core clock
@@ -284,11 +301,23 @@ package sde_tb_env_pkg;
       logic [1:0]   user;
       bit           last;
       int           gap;
+      int           plan_number;
+      int           words_through;
     } beat_t;
 
     beat_t fill_queue [$];
     int    fill_beats_taken;
     bit    fill_hold;
+
+    // Expected and mask words of the current plan that the fill has taken, counted from the run's first word
+    int    plan_number;
+    int    taken_through [3];
+
+    function void note_beat_taken(input beat_t beat);
+      if (beat.plan_number == plan_number && beat.user inside {2'd1, 2'd2} && beat.words_through > taken_through[beat.user]) begin
+        taken_through[beat.user] = beat.words_through;
+      end
+    endfunction
 
     task fill_driver();
       vif.fill_tvalid = 1'b0;
@@ -297,8 +326,11 @@ package sde_tb_env_pkg;
       vif.fill_tlast = 1'b0;
       forever begin
         @(negedge vif.fill_clk);
+        if (monitors_on && vif.fill_reset_at_edge && vif.fill_ready_at_edge) begin
+          fail("fill_tready is 1 at a fill_clk edge during a reset");
+        end
         if (vif.fill_tvalid && vif.fill_ready_at_edge) begin
-          void'(fill_queue.pop_front());
+          note_beat_taken(fill_queue.pop_front());
           fill_beats_taken++;
           vif.fill_tvalid = 1'b0;
         end
@@ -326,6 +358,8 @@ package sde_tb_env_pkg;
       beat.user = user;
       beat.last = last;
       beat.gap = gap;
+      beat.plan_number = -1;
+      beat.words_through = 0;
       fill_queue.push_back(beat);
     endfunction
 
@@ -340,6 +374,8 @@ package sde_tb_env_pkg;
     logic [7:0]  ring_bytes [$];
     logic [63:0] ring_frames [$];
     bit          ring_monitor_on;
+    bit          ring_broken_allowed;
+    int          ring_broken_frames;
 
     task ring_monitor();
       logic [63:0] frame;
@@ -356,7 +392,10 @@ package sde_tb_env_pkg;
           end
         end else begin
           if (vif.ring_out_valid !== 1'b0) fail("ring_out_valid is unknown");
-          if (ring_bytes.size() != 0) fail($sformatf("ring output frame cut after %0d bytes", ring_bytes.size()));
+          if (ring_bytes.size() != 0) begin
+            ring_broken_frames++;
+            if (!ring_broken_allowed) fail($sformatf("ring output frame cut after %0d bytes", ring_bytes.size()));
+          end
           ring_bytes.delete();
         end
       end
@@ -457,19 +496,33 @@ package sde_tb_env_pkg;
       end
     endfunction
 
-    // Make the advances of slots first..last add up to whole words
+    // Make the advances of slots first to last add up to whole beats of four words, because the filler
+    // words of a part beat have no defined place in the stimulus stream
     function void balance_advances(input int first, input int last);
       int total;
       int missing;
       total = 0;
       for (int slot = first; slot <= last; slot++) total += effective_advance(stimulus_table[slot].advance);
-      missing = (64 - total % 64) % 64;
+      missing = (256 - total % 256) % 256;
       for (int slot = first; slot <= last && missing > 0; slot++) begin
         int room;
         room = 64 - effective_advance(stimulus_table[slot].advance);
         if (room > missing) room = missing;
         stimulus_table[slot].advance = 7'(effective_advance(stimulus_table[slot].advance) + room);
         missing -= room;
+      end
+
+      // Take the rest off from the last slot down when the others lack room
+      if (missing > 0) begin
+        int excess;
+        excess = 256 - missing;
+        for (int slot = last; slot >= first && excess > 0; slot--) begin
+          int cut;
+          cut = effective_advance(stimulus_table[slot].advance);
+          if (cut > excess) cut = excess;
+          stimulus_table[slot].advance = 7'(effective_advance(stimulus_table[slot].advance) - cut);
+          excess -= cut;
+        end
       end
     endfunction
 
@@ -516,6 +569,8 @@ package sde_tb_env_pkg;
       int    position;
 
       plan = new();
+      plan_number++;
+      taken_through = '{0, 0, 0};
       plan.stimulus_table = stimulus_table;
       plan.response_table = response_table;
       plan.slot_first = shadow_first;
@@ -560,19 +615,36 @@ package sde_tb_env_pkg;
       return data;
     endfunction
 
+    function int beats_of_kind(input int kind);
+      return (kind == 0) ? (stimulus_per_set + 3) / 4 : (slots_per_set + 3) / 4;
+    endfunction
+
+    // Queue beat b of one type of set n, tagged with the run words that it completes
+    function void queue_beat(input int n, input int kind, input int b, input bit last, input int gap);
+      logic [255:0] data;
+      int through;
+      case (kind)
+        0: data = beat_of(stimulus_words, n * stimulus_per_set, stimulus_per_set, b);
+        1: data = beat_of(expected_words, n * slots_per_set, slots_per_set, b);
+        default: data = beat_of(mask_words, n * slots_per_set, slots_per_set, b);
+      endcase
+      push_beat(data, 2'(kind), last, gap);
+      through = 4 * b + 4;
+      if (through > slots_per_set) through = slots_per_set;
+      fill_queue[$].plan_number = plan_number;
+      fill_queue[$].words_through = n * slots_per_set + through;
+    endfunction
+
     function void queue_set(input int n, input int order);
       int count [3];
       int taken [3];
       int total;
       int kind;
-      count[0] = (stimulus_per_set + 3) / 4;
-      count[1] = (slots_per_set + 3) / 4;
-      count[2] = (slots_per_set + 3) / 4;
+      for (int k = 0; k < 3; k++) count[k] = beats_of_kind(k);
       taken = '{0, 0, 0};
       total = count[0] + count[1] + count[2];
       kind = 0;
       for (int b = 0; b < total; b++) begin
-        logic [255:0] data;
         int gap;
         gap = 0;
         if (order == ORDER_BLOCKS) begin
@@ -584,12 +656,7 @@ package sde_tb_env_pkg;
           while (taken[kind] >= count[kind]) kind = (kind + 1) % 3;
           gap = ($urandom_range(0, 7) == 0) ? $urandom_range(1, 4) : 0;
         end
-        case (kind)
-          0: data = beat_of(stimulus_words, n * stimulus_per_set, stimulus_per_set, taken[0]);
-          1: data = beat_of(expected_words, n * slots_per_set, slots_per_set, taken[1]);
-          default: data = beat_of(mask_words, n * slots_per_set, slots_per_set, taken[2]);
-        endcase
-        push_beat(data, 2'(kind), b == total - 1, gap);
+        queue_beat(n, kind, taken[kind], b == total - 1, gap);
         taken[kind]++;
         if (order == ORDER_INTERLEAVE) kind = (kind + 1) % 3;
       end
@@ -603,48 +670,70 @@ package sde_tb_env_pkg;
       end
     endfunction
 
+    // Predict the log of one lane, up to the word whose trailer flag disables it at the FIFO input.
+    // Words just ahead of that word may or may not be compared, so tests put no faults there.
     function void predict_lane(input int s);
-      int slots;
-      slots = plan.slots_per_set();
+      int         flagged;
+      bit         stopped;
+      log_entry_t entry;
       predicted[s].delete();
       predicted_trailer[s].delete();
-      for (int n = 0; n < plan.packet_count; n++) begin
+      flagged = 0;
+      stopped = 1'b0;
+      for (int n = 0; n < plan.packet_count && !stopped; n++) begin
         int words;
-        log_entry_t entry;
+        logic [31:0] sequence_number;
         words = plan.packet_payload_words(n);
-        for (int w = 0; w < words; w++) begin
+        for (int w = 0; w < words && !stopped; w++) begin
           int k;
           word_t response;
           word_t bits;
+          bit extra;
           k = 15 * n + w;
           response = device_response(plan.payload[k]);
           if (device[s].flip_bits.exists(16 * n + w)) response ^= device[s].flip_bits[16 * n + w];
-          bits = plan.fail_bits(k, response, expected_words[k], mask_words[k]);
-          if (bits != 0 || device[s].extra_last.exists(16 * n + w)) begin
-            entry.fail_bits = bits;
-            entry.sequence_number = n;
-            entry.word_index = 4'(w);
-            entry.slot = 6'(plan.payload_slot[k]);
-            entry.error_type = (bits != 0) ? ERROR_COMPARE : ERROR_FRAMING;
-            predicted[s].push_back(entry);
-            predicted_trailer[s].push_back(1'b0);
+          extra = device[s].extra_last.exists(16 * n + w);
+          if (extra && response[31:0] != 32'(flagged)) begin
+            stopped = 1'b1;
+          end else begin
+            if (extra) flagged++;
+            bits = plan.fail_bits(k, response, expected_words[k], mask_words[k]);
+            if (bits != 0 || extra) begin
+              entry.fail_bits = bits;
+              entry.sequence_number = n;
+              entry.word_index = 4'(w);
+              entry.slot = 6'(plan.payload_slot[k]);
+              entry.error_type = extra ? ERROR_FRAMING : ERROR_COMPARE;
+              predicted[s].push_back(entry);
+              predicted_trailer[s].push_back(1'b0);
+            end
           end
+        end
+        if (stopped) break;
+
+        // Trailer
+        sequence_number = n + (device[s].bad_sequence.exists(n) ? 5 : 0);
+        if (!device[s].missing_last.exists(n)) begin
+          if (sequence_number != 32'(flagged)) break;
+          flagged++;
         end
         if (device[s].bad_crc.exists(n) || device[s].missing_last.exists(n)) begin
           entry.fail_bits = '0;
           entry.sequence_number = n;
           entry.word_index = 4'(words);
           entry.slot = '0;
-          entry.error_type = device[s].bad_crc.exists(n) ? ERROR_CRC : ERROR_FRAMING;
+          entry.error_type = device[s].missing_last.exists(n) ? ERROR_FRAMING : ERROR_CRC;
           predicted[s].push_back(entry);
           predicted_trailer[s].push_back(1'b1);
         end
+        if (device[s].repeat_packet.exists(n)) break;
       end
     endfunction
 
     // Start a run of the planned sets
     task start_run();
       tx_mismatches = 0;
+      throttle_misses = 0;
       tx_index = 0;
       tx_payload_seen = 0;
       tx_packets_seen = 0;
@@ -839,9 +928,13 @@ package sde_tb_env_pkg;
 
     task test_f_low();
       logic [31:0] value;
+      int          aborted_at;
       random_tables(1);
+      stimulus_table[9].advance = 7'd64;
       balance_advances(5, 20);
-      balance_advances(0, 63);
+      balance_advances(21, 63);
+      balance_advances(0, 4);
+      if (stimulus_table[9].advance != 7'd64) fail("slot 9 lost its advance of 64 in the set-up");
       for (int s = 0; s < SITES; s++) begin
         device[s].clear_faults();
         device[s].round_trip = 17 + s;
@@ -867,8 +960,6 @@ package sde_tb_env_pkg;
 
       // One slot, one word
       for (int s = 0; s < SITES; s++) device[s].clear_faults();
-      balance_advances(9, 9);
-      load_tables(9, 9);
       configure(9, 9, 1, 1, ALL_LANES, 256);
       plan_sets(1);
       for (int s = 0; s < SITES; s++) predict_lane(s);
@@ -888,9 +979,9 @@ package sde_tb_env_pkg;
       for (int n = 0; n < 2; n++) queue_set(n, ORDER_BLOCKS);
       start_run();
       wait_idle(20000.0, "two lanes");
-      check_run("two lanes", 32'h0, ~(ALL_LANES & ~32'h5), 32'h0, '1, 0);
+      check_run("two lanes", 32'h0, '1, 32'h0, '1, 0);
 
-      // Abort part way through
+      // Abort part way through, then a core reset, since the unread words stay in the buffers
       configure(0, 63, 4, 2, ALL_LANES, 256);
       for (int s = 0; s < SITES; s++) device[s].clear_faults();
       plan_sets(2);
@@ -898,16 +989,37 @@ package sde_tb_env_pkg;
       for (int n = 0; n < 2; n++) queue_set(n, ORDER_INTERLEAVE);
       start_run();
       tx_allow_early_end = 1'b1;
-      while (!(tx_payload_seen > 200)) @(negedge vif.fill_clk);
+      while (!(tx_payload_seen > 60)) @(negedge vif.fill_clk);
       reg_write(REG_CONTROL, 32'h2);
-      note($sformatf("abort written after %0d payload words", tx_payload_seen));
+      core_cycles(16);
+      aborted_at = tx_index;
+      note($sformatf("abort written, %0d payload words sent when it was answered", tx_payload_seen));
       wait_idle(20000.0, "abort");
+      if (tx_index != aborted_at) fail($sformatf("%0d stimulus words after ABORT was answered", tx_index - aborted_at));
+      if (tx_payload_seen >= plan.payload.size()) fail("the aborted run sent every payload word");
       if (tx_open && tx_packet_words != 0) fail("no early trailer after ABORT");
       reg_expect(REG_PACKETS, tx_packets_seen, '1, "PACKETS after abort");
       for (int s = 0; s < SITES; s++) begin
         if (fail_pulses[s] != 0) fail($sformatf("lane %0d failed %0d words after abort", s, fail_pulses[s]));
       end
       reg_expect(REG_LANE_STATUS, 32'h0, '1, "LANE_STATUS after abort");
+      reg_expect(REG_ERROR, 32'h0, '1, "ERROR after abort");
+      tx_open = 1'b0;
+
+      // Run again after the core reset, with the tables kept
+      wait_fill_drained(5000.0);
+      core_cycles(40);
+      pulse_core_reset(CORE_RESET_NS);
+      core_cycles(40);
+      reg_expect(REG_STATUS, 32'h1, '1, "STATUS after the reset that follows an abort");
+      configure(5, 20, 2, 2, ALL_LANES, 256);
+      plan_sets(2);
+      device[2].flip_bits[16 * 1 + 5] = 64'h10;
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      for (int n = 0; n < 2; n++) queue_set(n, ORDER_RANDOM);
+      start_run();
+      wait_idle(20000.0, "run after abort");
+      check_run("run after abort", 32'h0, '1, 32'h0, '1, 2);
     endtask
 
     task test_mode_switch();
@@ -989,6 +1101,7 @@ package sde_tb_env_pkg;
       logic [31:0] data;
       bit          answered;
       logic [63:0] frame;
+      int          taken;
       random_tables(0);
       load_tables(0, 63);
       for (int s = 0; s < SITES; s++) begin
@@ -999,9 +1112,10 @@ package sde_tb_env_pkg;
       // Reset in the middle of a run and of its second set
       small_set_run(3, "interrupted");
       start_run();
+      taken = fill_beats_taken;
       queue_set(0, ORDER_INTERLEAVE);
       queue_set(1, ORDER_INTERLEAVE);
-      while (!(fill_beats_taken >= 45)) @(negedge vif.fill_clk);
+      while (!(fill_beats_taken >= taken + 45)) @(negedge vif.fill_clk);
       note("core reset in mid-set");
       fork
         pulse_core_reset(CORE_RESET_NS);
@@ -1020,7 +1134,8 @@ package sde_tb_env_pkg;
       core_cycles(100);
       reg_expect(REG_PACKETS, 32'h0, '1, "PACKETS after core reset");
       reg_expect(REG_SLOT_RANGE, 32'h3F00, '1, "SLOT_RANGE after core reset");
-      load_tables(0, 63);
+
+      // The schedule tables are kept over the reset
       small_set_run(2, "after core reset");
       for (int n = 0; n < 2; n++) queue_set(n, ORDER_RANDOM);
       start_run();
@@ -1076,8 +1191,6 @@ package sde_tb_env_pkg;
 
       // Reset in each cycle after a fill beat, with the set that holds it dropped
       for (int offset = 0; offset < 10; offset++) begin
-        int taken;
-        load_tables(0, 39);
         small_set_run(1, "beat");
         queue_set(0, ORDER_INTERLEAVE);
         taken = fill_beats_taken;
@@ -1087,7 +1200,6 @@ package sde_tb_env_pkg;
         pulse_core_reset(CORE_RESET_NS);
         wait_fill_drained(5000.0);
         core_cycles(40);
-        load_tables(0, 39);
         small_set_run(1, "after beat reset");
         queue_set(0, ORDER_RANDOM);
         start_run();
@@ -1115,25 +1227,55 @@ package sde_tb_env_pkg;
       plan_sets(3);
       for (int s = 0; s < SITES; s++) predict_lane(s);
       start_run();
+      taken = fill_beats_taken;
       queue_set(0, ORDER_INTERLEAVE);
       queue_set(1, ORDER_INTERLEAVE);
-      while (!(fill_beats_taken >= 144 + 20)) @(negedge vif.fill_clk);
-      note("fill reset in mid-set");
+      while (!(fill_beats_taken >= taken + 144 + 20)) @(negedge vif.fill_clk);
+
+      // Hold the fill until the FIFO has emptied into the free halves, because a fill reset drops every beat
+      // still in the FIFO, so a closed set there would be lost
       fill_hold = 1'b1;
+      core_cycles(100);
+      note($sformatf("fill reset in mid-set, %0d payload words sent", tx_payload_seen));
       vif.fill_rst_n = 1'b0;
       #(FILL_RESET_NS);
       fill_flush();
       vif.fill_rst_n = 1'b1;
       fill_hold = 1'b0;
-      // The set is sent again from its first beat, in the first cycle after the reset
+
+      // Send the set again from its first beat, in the first cycle after the reset
       queue_set(1, ORDER_INTERLEAVE);
       queue_set(2, ORDER_INTERLEAVE);
       wait_idle(20000.0, "after fill reset");
       check_run("after fill reset", 32'h0, '1, 32'h0, '1, 0);
 
+      // Fill reset with a closed set in the FIFO behind two full halves. A decoy with other words is sent
+      // as the third set, so that a set that outlives the reset shows up in the stimulus.
+      configure(0, 63, 1, 3, ALL_LANES, 256);
+      plan_sets(3);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      queue_set(0, ORDER_INTERLEAVE);
+      queue_set(1, ORDER_INTERLEAVE);
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int b = 0; b < beats_of_kind(kind); b++) begin
+          push_beat({random_word(), random_word(), random_word(), random_word()}, 2'(kind),
+                    kind == 2 && b == beats_of_kind(2) - 1, 0);
+        end
+      end
+      wait_fill_drained(5000.0);
+      core_cycles(60);
+      note("fill reset with a closed set in the FIFO");
+      vif.fill_rst_n = 1'b0;
+      #(FILL_RESET_NS);
+      vif.fill_rst_n = 1'b1;
+      queue_set(2, ORDER_RANDOM);
+      start_run();
+      wait_idle(20000.0, "closed set dropped by a fill reset");
+      check_run("closed set dropped by a fill reset", 32'h0, '1, 32'h0, '1, 0);
+
       // Fill reset in each cycle after a beat, before the run
       for (int offset = 0; offset < 10; offset++) begin
-        configure(0, 39, 1, 1, ALL_LANES, 256);
+        configure(0, 63, 1, 1, ALL_LANES, 256);
         plan_sets(1);
         for (int s = 0; s < SITES; s++) predict_lane(s);
         queue_set(0, ORDER_INTERLEAVE);
@@ -1143,8 +1285,9 @@ package sde_tb_env_pkg;
         #(0.11);
         fill_hold = 1'b1;
         vif.fill_rst_n = 1'b0;
-        if (vif.fill_tready !== 1'b0) fail("fill_tready high during fill reset");
-        #(FILL_RESET_NS);
+        #(0.05);
+        if (vif.fill_tready !== 1'b0) fail("fill_tready is 1 right after fill_rst_n falls");
+        #(FILL_RESET_NS - 0.05);
         fill_flush();
         vif.fill_rst_n = 1'b1;
         fill_hold = 1'b0;
@@ -1178,7 +1321,9 @@ package sde_tb_env_pkg;
         reg_expect(REG_SLOT_RANGE, {18'h0, 6'(shadow_last), 2'b00, 6'(shadow_first)}, '1, "SLOT_RANGE after a ring reset");
       end
 
-      // A frame that starts while the reset is low is dropped whole
+      // A frame that starts while the reset is low is dropped whole. Parts of a dropped frame that are passed on
+      // are broken frames, which the next node drops as well.
+      ring_broken_allowed = 1'b1;
       ring_frames.delete();
       fork
         begin
@@ -1195,14 +1340,37 @@ package sde_tb_env_pkg;
       if (ring_frames.size() != 0) fail("response to a frame that started during ring reset");
       reg_expect(REG_TIMEOUT, shadow_timeout, '1, "TIMEOUT after a frame sent during ring reset");
 
-      // A frame in the first cycle after vif.ring_rst_n rises is taken
+      // A frame whose first byte is sampled at the first ring_clk edge after the rise is dropped whole
       vif.ring_rst_n = 1'b0;
       #(RING_RESET_NS);
-      @(negedge vif.ring_clk);
-      vif.ring_rst_n = 1'b1;
-      ring_access(8'd2, REG_ID, 32'h0, status, data, answered);
-      if (!answered || status !== 8'd0 || data !== 32'h5DE00000 + SITES) begin
-        fail($sformatf("ID read in the first cycle after ring reset: answered %0b status %0d data %h", answered, status, data));
+      ring_frames.delete();
+      fork
+        ring_send({32'd4322, 8'h00, REG_TIMEOUT, 8'd1, 8'h00}, -1);
+        begin
+          @(negedge vif.ring_clk);
+          #(1.0);
+          vif.ring_rst_n = 1'b1;
+        end
+      join
+      repeat (40) @(negedge vif.ring_clk);
+      if (ring_frames.size() != 0) fail("response to a frame whose first byte met the first edge after ring reset");
+      reg_expect(REG_TIMEOUT, shadow_timeout, '1, "TIMEOUT after a frame at the first edge after ring reset");
+      ring_broken_allowed = 1'b0;
+
+      // A frame whose first byte is sampled at the second edge is taken, with the rise early or late in the cycle
+      for (int late = 0; late < 2; late++) begin
+        vif.ring_rst_n = 1'b0;
+        #(RING_RESET_NS);
+        @(negedge vif.ring_clk);
+        #((late == 1) ? 4.0 : 0.0);
+        vif.ring_rst_n = 1'b1;
+        ring_access(8'd1, REG_TIMEOUT, 32'(4323 + late), status, data, answered);
+        if (!answered || status !== 8'd0) begin
+          fail($sformatf("write at the second edge after ring reset: answered %0b status %0d", answered, status));
+        end else begin
+          shadow_timeout = 4323 + late;
+        end
+        reg_expect(REG_TIMEOUT, shadow_timeout, '1, "TIMEOUT written at the second edge after ring reset");
       end
 
       // Ring reset alone during traffic leaves the run alone
@@ -1215,6 +1383,9 @@ package sde_tb_env_pkg;
       vif.ring_rst_n = 1'b0;
       #(RING_RESET_NS);
       vif.ring_rst_n = 1'b1;
+
+      // Wait a full ring_clk cycle, since a frame that meets the first edge after the release is dropped
+      @(posedge vif.ring_clk);
       wait_idle(20000.0, "ring reset during traffic");
       check_run("ring reset during traffic", 32'h0, '1, 32'h0, '1, 0);
     endtask
@@ -1254,7 +1425,6 @@ package sde_tb_env_pkg;
         core_cycles(30);
         reg_expect(REG_STATUS, 32'h1, '1, "STATUS after all resets");
         reg_expect(REG_LANE_ENABLE, ALL_LANES, '1, "LANE_ENABLE after all resets");
-        load_tables(0, 63);
         configure(0, 63, 2, 2, ALL_LANES, 256);
         plan_sets(2);
         for (int s = 0; s < SITES; s++) predict_lane(s);
@@ -1315,25 +1485,60 @@ package sde_tb_env_pkg;
       device[0].dead = 1'b0;
       error_run(1, 1, ALL_LANES, 256, 32'h0, 32'h0, ALL_LANES, "run after the dead lane");
 
-      // Expected words held back until every lane overflows
-      configure(0, 63, 2, 1, ALL_LANES, 5000);
-      plan_sets(1);
+      // Lane 1 trails by 29 words, the most that is allowed, and then by 30, with both sets in the buffers first
+      for (int behind = 29; behind <= 30; behind++) begin
+        device[1].extra_delay = behind;
+        configure(0, 63, 2, 2, ALL_LANES, 256);
+        plan_sets(2);
+        for (int s = 0; s < SITES; s++) predict_lane(s);
+        for (int n = 0; n < 2; n++) queue_set(n, ORDER_INTERLEAVE);
+        wait_fill_drained(5000.0);
+        core_cycles(60);
+        start_run();
+        note($sformatf("lane 1 %0d words behind", behind));
+        wait_idle(20000.0, $sformatf("lane 1 %0d words behind", behind));
+        if (behind == 29) begin
+          check_run("lane 1 29 words behind", 32'h0, '1, 32'h0, '1, 0);
+        end else begin
+          check_run("lane 1 30 words behind", lane_cause(1, CAUSE_LATE), '1, 32'h0, ALL_LANES & ~(1 << 1), 0);
+        end
+      end
+      device[1].extra_delay = 0;
+
+      // Round trip longer than a set, so that the expected and mask words of set 2 wait in the FIFO until the
+      // last word of set 0 is compared and its half is free. The stimulus must stop at word 16 of set 2.
+      for (int s = 0; s < SITES; s++) device[s].round_trip = 150;
+      configure(0, 39, 1, 4, ALL_LANES, 1000);
+      plan_sets(4);
       for (int s = 0; s < SITES; s++) predict_lane(s);
+      for (int n = 0; n < 4; n++) queue_set(n, ORDER_BLOCKS);
+      wait_fill_drained(5000.0);
+      core_cycles(60);
+      for (int s = 0; s < SITES; s++) received_base[s] = device[s].words_sent;
       start_run();
-      queue_set(0, ORDER_BLOCKS);
-      fill_hold = 1'b0;
-      while (!(fill_beats_taken > 0 && fill_queue.size() <= 128)) @(negedge vif.fill_clk);
-      fill_hold = 1'b1;
-      note("expected words held back");
-      core_cycles(400);
-      fill_hold = 1'b0;
-      wait_idle(20000.0, "expected words held back");
-      check_run("expected words held back", (ALL_LANES << CAUSE_OVERFLOW) | ALL_LANES, '1, 32'h2, 0, 0);
+      note("expected words of set 2 wait for a free half");
+      for (int cycle = 0; cycle < 5000 && !all_lanes_received(42); cycle++) @(negedge vif.core_clk_out);
+      note($sformatf("response to payload word 39 in every lane, %0d payload words sent", tx_payload_seen));
+      if (tx_payload_seen != 96) begin
+        fail($sformatf("%0d payload words sent before the half of set 0 was free, expected 96", tx_payload_seen));
+      end
+      wait_idle(20000.0, "expected words wait for a half");
+      check_run("expected words wait for a half", 32'h0, '1, 32'h0, '1, 2);
+      for (int s = 0; s < SITES; s++) device[s].round_trip = 20;
     endtask
+
+    // Responses received since a mark
+    int received_base [SITES];
+
+    function bit all_lanes_received(input int count);
+      for (int s = 0; s < SITES; s++) begin
+        if (device[s].words_sent - received_base[s] < count) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
 
     task test_packet_errors();
       logic [31:0] value;
-      logic [31:0] lane_status;
       random_tables(0);
       load_tables(0, 63);
       for (int s = 0; s < SITES; s++) begin
@@ -1381,25 +1586,20 @@ package sde_tb_env_pkg;
       error_run(2, 2, ALL_LANES, 256, lane_cause(0, CAUSE_SEQUENCE), 32'h0, ALL_LANES & ~1, "repeated packets on lane 0");
       if (fail_pulses[0] > 16) fail($sformatf("lane 0 failed %0d words after its repeated packet", fail_pulses[0]));
 
-      // Extra trailer flag on a payload word
+      // Trailer flags count at the FIFO input: an extra flag on lane 2 and a missing one on lane 4 in mid-run
+      // give sequence errors there, and lane 4 first logs the trailer without its flag
       for (int s = 0; s < SITES; s++) device[s].clear_faults();
       device[2].extra_last[16 * 1 + 4] = 1'b1;
+      device[4].missing_last[2] = 1'b1;
+      device[0].flip_bits[16 * 3 + 7] = 64'h0000_0100_0000_0000;
       configure(0, 63, 1, 1, ALL_LANES, 256);
       plan_sets(1);
       for (int s = 0; s < SITES; s++) predict_lane(s);
       start_run();
       queue_set(0, ORDER_INTERLEAVE);
-      wait_idle(20000.0, "extra trailer flag");
-      reg_read(REG_LANE_STATUS, lane_status);
-      // The flagged word is either logged as framing or taken as a trailer with a bad sequence
-      if (lane_status == 32'h0) begin
-        check_run("extra trailer flag", 32'h0, '1, 32'h0, '1, 1);
-      end else begin
-        note("extra trailer flag taken as a trailer");
-        for (int s = 0; s < SITES; s++) if (s != 2) predicted[s].delete();
-        predicted[2].delete();
-        check_run("extra trailer flag", lane_cause(2, CAUSE_SEQUENCE), '1, 32'h0, ALL_LANES & ~(1 << 2), 0);
-      end
+      note("extra and missing trailer flags");
+      wait_idle(20000.0, "trailer flags");
+      check_run("trailer flags", lane_cause(2, CAUSE_SEQUENCE) | lane_cause(4, CAUSE_SEQUENCE), '1, 32'h0, '1, 2);
 
       // Full fail log, and log reads while the lane writes
       for (int s = 0; s < SITES; s++) device[s].clear_faults();
@@ -1424,6 +1624,11 @@ package sde_tb_env_pkg;
         if (predicted[0].size() > 0 && value !== predicted[0][0].sequence_number) begin
           fail($sformatf("LOG_DATA of lane 0 entry 0 reads %h during logging, expected %h", value, predicted[0][0].sequence_number));
         end
+      end
+      reg_write(REG_LOG_SELECT, 32'h0000_0101);
+      reg_read(REG_LOG_DATA, value);
+      if (predicted[1].size() > 1 && value !== predicted[1][1].fail_bits[31:0]) begin
+        fail($sformatf("LOG_DATA of lane 1 entry 1 reads %h during logging, expected %h", value, predicted[1][1].fail_bits[31:0]));
       end
       wait_idle(20000.0, "full fail log");
       check_run("full fail log", 32'h0, '1, 32'h0, '1, 2);
@@ -1471,13 +1676,8 @@ package sde_tb_env_pkg;
       if (predicted[2].size() != 0 || predicted[3].size() == 0) fail("old mask case not set up");
       start_run();
       for (int n = 0; n < 6; n++) queue_set(n, ORDER_BLOCKS);
-      note("sets sent in blocks, masks change every set");
+      note("sets of 10 stimulus, then 10 expected, then 10 mask beats, masks change every set");
       wait_idle(20000.0, "old mask");
-      reg_read(REG_ERROR, value);
-      if (value[1]) begin
-        note("EXP_WAIT was set");
-        reg_write(REG_ERROR, 32'h2);
-      end
       check_run("old mask", 32'h0, '1, 32'h0, '1, 3);
 
       // Schedule beats while responses are still owed
@@ -1605,13 +1805,24 @@ package sde_tb_env_pkg;
       if (!answered || frame !== 64'hAABB_CCDD_0006_0083) fail($sformatf("passed response %h", frame));
       reg_expect(REG_TIMEOUT, 32'h0F0F, '1, "TIMEOUT after passed frames");
 
-      // A frame with a gap is dropped
-      note("frame with a gap");
-      ring_frames.delete();
-      ring_send({32'd99, 8'h00, REG_TIMEOUT, 8'd1, 8'h00}, 4);
-      repeat (40) @(negedge vif.ring_clk);
-      if (ring_frames.size() != 0) fail("response to a frame with a gap");
-      reg_expect(REG_TIMEOUT, 32'h0F0F, '1, "TIMEOUT after a frame with a gap");
+      // A frame with a gap leaves only broken frames on ring_out, for this node and for the next ones
+      note("frames with a gap");
+      ring_broken_allowed = 1'b1;
+      for (int gap = 1; gap < 8; gap++) begin
+        for (int hops = 0; hops < 2; hops++) begin
+          if (hops == 1 && gap % 3 != 1) continue;
+          ring_frames.delete();
+          ring_send({32'(90 + gap), 8'h00, REG_TIMEOUT, 8'd1, 1'b0, 7'(2 * hops)}, gap);
+          repeat (30) @(negedge vif.ring_clk);
+          if (ring_frames.size() != 0) begin
+            fail($sformatf("whole frame %h on ring_out after a frame with a gap before byte %0d, hop count %0d",
+                           ring_frames[0], gap, 2 * hops));
+          end
+        end
+      end
+      ring_broken_allowed = 1'b0;
+      note($sformatf("%0d broken frames on ring_out", ring_broken_frames));
+      reg_expect(REG_TIMEOUT, 32'h0F0F, '1, "TIMEOUT after frames with a gap");
 
       // A frame while the node is answering is dropped and flagged
       note("frame while answering");
@@ -1667,7 +1878,7 @@ package sde_tb_env_pkg;
       start_run();
       queue_set(0, ORDER_INTERLEAVE);
       wait_idle(20000.0, "run with the new values");
-      check_run("run with the new values", 32'h0, ~(ALL_LANES & ~32'h1), 32'h0, '1, 1);
+      check_run("run with the new values", 32'h0, '1, 32'h0, '1, 1);
     endtask
 
     // Start the monitors and run one test

@@ -18,6 +18,7 @@ interface sde_tb_if;
   logic                  fill_tvalid;
   logic                  fill_tready;
   logic                  fill_ready_at_edge;
+  logic                  fill_reset_at_edge;
   logic [64*SITES-1:0]   site_tx_data;
   logic [SITES-1:0]      site_tx_valid;
   logic [SITES-1:0]      site_tx_last;
