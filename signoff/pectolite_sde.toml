@@ -80,16 +80,23 @@ scheme = "synchroniser"
 from = ["u_ingress.u_dispatch.flush_request*", "u_ingress.u_fill_write.flush_ack*"]
 reason = "flush handshake levels that clear the pointers after a reset"
 
+# The FIFO words cross inside the two-clock register file macros, where the
+# crossing search does not look, so only the tag store is listed
 [[crossing]]
 scheme = "qualified"
-from = ["u_ingress.u_fifo*.u_macro", "u_ingress.u_tags.entry*"]
-reason = "FIFO words and tags, read only once the synchronized write pointer has passed their entry"
+from = ["u_ingress.u_tags.entry*"]
+reason = "FIFO tags, read only once the synchronized write pointer has passed their entry"
 
 # Configuration ring
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.u_ring_node.request*", "u_config.u_regs.acknowledge*"]
 reason = "four-phase ring request and core acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_ring_node.overrun"]
+reason = "sticky ring overrun flag, read by the core through a synchronizer"
 
 [[crossing]]
 scheme = "qualified"
