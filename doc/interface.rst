@@ -300,11 +300,11 @@ A pattern set is all the stimulus, expected and mask beats up to and
 including the beat with ``fill_tlast`` = 1. The beats of the three types may
 come in any order and interleave freely. Within one type, beats are taken in
 stream order, and word ``4*n+i`` of a type is word ``i`` of its ``n``-th beat
-in the set. A set holds at most 64 beats of each type (256 words). Every
-word of every stimulus beat is part of the stimulus stream, so a set's
-stimulus is always a whole number of beats. A set's expected and mask words
-beyond its ``N`` slots are written and never read. A set's stimulus is sent
-only once the set is closed.
+in the set. A set holds at most 64 beats of each type (256 words). A set's
+stimulus is its sum of advances divided by 64, rounded down, in words. Any
+further words of its last stimulus beat are padding, and are written but
+never sent, and likewise a set's expected and mask words beyond its ``N``
+slots. A set's stimulus is sent only once the set is closed.
 
 Schedule beats are not part of a set and are not counted by ``fill_tlast``.
 They pass the dispatcher in stream order with the stimulus beats, so send
@@ -384,7 +384,8 @@ It steps through ``SET_COUNT`` pattern sets. Within each set it steps
 of advances divided by 64. The engine does not check these counts.
 
 Stimulus is one bit stream: the stimulus words of all sets in order, bit
-``b`` of the stream being bit ``b mod 64`` of word ``b / 64``. A slot with
+``b`` of the stream being bit ``b mod 64`` of word ``b / 64``. Bits past the
+end of the run's last set read as 0. A slot with
 advance ``a`` at stream position ``p`` takes bits ``p`` to ``p+a-1`` as bits
 0 to ``a-1`` of a 64-bit word whose other bits are 0, and the stream position
 becomes ``p+a``. The word passes the stimulus network with the slot's

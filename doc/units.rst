@@ -70,7 +70,8 @@ a core reset both sides start at half 0, and every half is free.
      - ingress
      - The stimulus cursor has passed the set's ``fill_tlast``, after its
        last stimulus write. The half is complete, and the engine moves the
-       fill to the other half. Its word count is the number of writes
+       fill to the other half. The engine reads the set's stimulus words
+       from the sum of the advances, not from the number of writes
    * - ``resp_wr_free``
      - engine
      - The expected and mask halves that the fill writes next are free
@@ -88,11 +89,13 @@ a core reset both sides start at half 0, and every half is free.
      - ingress
      - The expected and mask cursor has passed the set's ``fill_tlast``,
        after its last writes
-   * - ``stim_set_abort``, ``resp_set_abort``
+   * - ``resp_set_abort``
      - ingress
      - After a fill reset, the set being written was not closed by
-       ``fill_tlast`` and is dropped: the engine forgets the words written
-       into the current fill half, which is written again from address 0
+       ``fill_tlast`` and is dropped: the engine forgets the expected and
+       mask words written into the current fill half, which is written again
+       from address 0. A cut stimulus set needs no such signal, because the
+       engine reads only closed stimulus halves
    * - ``sched_wr_en``, ``sched_wr_table``, ``sched_wr_half``,
        ``sched_wr_slot``, ``sched_wr_data``
      - ingress

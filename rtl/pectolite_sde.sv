@@ -156,7 +156,6 @@ module pectolite_sde #(
   logic [63:0]  stim_wr_data;
   logic         stim_wr_free;
   logic         stim_set_done;
-  logic         stim_set_abort;
   logic         exp_wr_en;
   logic [7:0]   exp_wr_addr;
   logic [63:0]  exp_wr_data;
@@ -194,7 +193,6 @@ module pectolite_sde #(
       .stim_wr_data    (stim_wr_data),
       .stim_wr_free    (stim_wr_free),
       .stim_set_done   (stim_set_done),
-      .stim_set_abort  (stim_set_abort),
       .exp_wr_en       (exp_wr_en),
       .exp_wr_addr     (exp_wr_addr),
       .exp_wr_data     (exp_wr_data),
@@ -246,7 +244,6 @@ module pectolite_sde #(
       .stim_wr_data    (stim_wr_data),
       .stim_wr_free    (stim_wr_free),
       .stim_set_done   (stim_set_done),
-      .stim_set_abort  (stim_set_abort),
       .exp_wr_en       (exp_wr_en),
       .exp_wr_addr     (exp_wr_addr),
       .exp_wr_data     (exp_wr_data),
@@ -304,6 +301,10 @@ module pectolite_sde #(
   );
 
   // Site lanes
+  logic [SITES-1:0] lane_tx_valid;
+  logic [SITES-1:0] lane_tx_last;
+  logic [SITES-1:0] lane_fail;
+
   for (genvar s = 0; s < SITES; s++) begin : g_lane
     sde_lane u_lane (
         .clk               (core_clk),
@@ -316,12 +317,12 @@ module pectolite_sde #(
         .bcast_last        (bcast_last),
         .bcast_data        (bcast_data),
         .site_tx_data      (site_tx_data[64*s+:64]),
-        .site_tx_valid     (site_tx_valid[s]),
-        .site_tx_last      (site_tx_last[s]),
+        .site_tx_valid     (lane_tx_valid[s]),
+        .site_tx_last      (lane_tx_last[s]),
         .site_rx_data      (site_rx_data[64*s+:64]),
         .site_rx_valid     (site_rx_valid[s]),
         .site_rx_last      (site_rx_last[s]),
-        .site_fail         (site_fail[s]),
+        .site_fail         (lane_fail[s]),
         .enabled           (lane_enabled[s]),
         .has_word          (lane_has_word[s]),
         .overflow          (lane_overflow[s]),
@@ -346,6 +347,12 @@ module pectolite_sde #(
         .log_rd_valid      (log_rd_valid[s])
     );
   end
+
+  // Hold the site outputs low while the core is in reset, because the core
+  // clock stops at once and the output registers keep their last value.
+  assign site_tx_valid = lane_tx_valid & {SITES{rst_core_n}};
+  assign site_tx_last = lane_tx_last & {SITES{rst_core_n}};
+  assign site_fail = lane_fail & {SITES{rst_core_n}};
 
   // Ring node and registers
   sde_config #(

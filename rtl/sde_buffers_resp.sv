@@ -2,6 +2,8 @@
 module sde_buffers_resp (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        start,
+    input  logic [8:0]  set_slots,
 
     input  logic        exp_wr_en,
     input  logic [7:0]  exp_wr_addr,
@@ -22,7 +24,8 @@ module sde_buffers_resp (
     output logic        ready_next,
     output logic        ready_swap,
     output logic [63:0] exp_data,
-    output logic [63:0] mask_data
+    output logic [63:0] mask_data,
+    output logic [10:0] issue_limit
 );
 
   // Half state
@@ -101,12 +104,77 @@ module sde_buffers_resp (
   // Words already written at the read index, the one after, and word 0 of the next half
   logic [8:0] index_here;
   logic [8:0] index_next;
+  logic       stored_here;
+  logic       stored_next;
+  logic       stored_swap;
 
   assign index_here = {1'b0, read_index};
   assign index_next = index_here + 9'd1;
-  assign ready_here = exp_count[read_half] > index_here && mask_count[read_half] > index_here;
-  assign ready_next = exp_count[read_half] > index_next && mask_count[read_half] > index_next;
-  assign ready_swap = exp_count[!read_half] != '0 && mask_count[!read_half] != '0;
+  assign stored_here = exp_count[read_half] > index_here && mask_count[read_half] > index_here;
+  assign stored_next = exp_count[read_half] > index_next && mask_count[read_half] > index_next;
+  assign stored_swap = exp_count[!read_half] != '0 && mask_count[!read_half] != '0;
+
+  // A set abort clears the counts at the end of this cycle, so report nothing
+  // ready. The release decision is registered from these and would otherwise
+  // read a dropped word in the next cycle.
+  assign ready_here = stored_here && !resp_set_abort;
+  assign ready_next = stored_next && !resp_set_abort;
+  assign ready_swap = stored_swap && !resp_set_abort;
+
+  // The issue limit is the run index of the first expected and mask word not
+  // yet written, plus 15. Each half's written count is capped at the set
+  // length, so the padding of a set's last beat is not counted. Three
+  // register stages keep the paths short, and the limit only lags the writes.
+  logic [10:0] set_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      set_base <= 11'd15;
+    end else if (read_en && read_last) begin
+      set_base <= set_base + {2'b00, set_slots};
+    end
+  end
+
+  // Words written in each half, and the run index of each half's first word
+  logic [8:0]  written [2];
+  logic        snap_half;
+  logic        snap_closed;
+  logic [10:0] snap_base;
+  logic [10:0] snap_base_next;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (exp_count[h] < mask_count[h] && exp_count[h] < set_slots) begin
+        written[h] <= exp_count[h];
+      end else if (exp_count[h] >= mask_count[h] && mask_count[h] < set_slots) begin
+        written[h] <= mask_count[h];
+      end else begin
+        written[h] <= set_slots;
+      end
+    end
+    snap_half <= read_half;
+    snap_closed <= closed[read_half];
+    snap_base <= set_base;
+    snap_base_next <= set_base + {2'b00, set_slots};
+  end
+
+  // Count on from the other half once the read half is complete
+  logic [10:0] ahead_base;
+  logic [8:0]  ahead_words;
+
+  always_ff @(posedge clk) begin
+    if (snap_closed) begin
+      ahead_base <= snap_base_next;
+      ahead_words <= written[!snap_half];
+    end else begin
+      ahead_base <= snap_base;
+      ahead_words <= written[snap_half];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_limit <= ahead_base + {2'b00, ahead_words};
+  end
 
   // Macro ports
   logic       exp_write0;
@@ -175,6 +243,6 @@ module sde_buffers_resp (
 
   // A word is read only once the fill has written it
   a_read_written : assert property (@(posedge clk) disable iff (!rst_n)
-      read_en |-> ready_here);
+      read_en |-> stored_here);
 
 endmodule

@@ -8,9 +8,10 @@ module sde_buffers_stim (
     input  logic [63:0] stim_wr_data,
     output logic        stim_wr_free,
     input  logic        stim_set_done,
-    input  logic        stim_set_abort,
 
+    input  logic [8:0]  set_stim_words,
     input  logic        prefetch_on,
+    input  logic        prefetch_tail,
     input  logic        prefetch_space,
     output logic        set_passed,
     output logic        read_valid,
@@ -20,24 +21,24 @@ module sde_buffers_stim (
   // Half state
   logic       fill_half;
   logic [1:0] complete;
-  logic [8:0] count [2];
   logic       read_half;
   logic [8:0] read_addr;
 
-  // Read pointer
+  // Read pointer. Each half is read for the set's own stimulus words only,
+  // so the padding in the set's last beat never enters the stream.
   logic       read_ready;
-  logic [8:0] read_count;
   logic [8:0] read_addr_next;
   logic       read_at_end;
   logic       read_fire;
   logic       read_last;
+  logic       zero_fire;
 
   assign read_ready = complete[read_half];
-  assign read_count = count[read_half];
   assign read_addr_next = read_addr + 9'd1;
-  assign read_at_end = read_addr == read_count;
+  assign read_at_end = read_addr == set_stim_words;
   assign read_fire = prefetch_on && prefetch_space && read_ready && !read_at_end;
-  assign read_last = read_addr_next == read_count;
+  assign read_last = read_addr_next == set_stim_words;
+  assign zero_fire = prefetch_tail && prefetch_space;
 
   // The pointer leaves a half with its last read, or at once when the half is empty
   assign set_passed = prefetch_on && read_ready && (read_at_end || (read_fire && read_last));
@@ -48,17 +49,10 @@ module sde_buffers_stim (
     if (!rst_n) begin
       fill_half <= 1'b0;
       complete  <= 2'b00;
-      count[0]  <= '0;
-      count[1]  <= '0;
       read_half <= 1'b0;
       read_addr <= '0;
     end else begin
       // Fill side
-      if (stim_set_abort) begin
-        count[fill_half] <= '0;
-      end else if (stim_wr_en) begin
-        count[fill_half] <= count[fill_half] + 9'd1;
-      end
       if (stim_set_done) begin
         complete[fill_half] <= 1'b1;
         fill_half <= !fill_half;
@@ -67,7 +61,6 @@ module sde_buffers_stim (
       // Read side, never on the half being filled
       if (set_passed) begin
         complete[read_half] <= 1'b0;
-        count[read_half] <= '0;
         read_half <= !read_half;
         read_addr <= '0;
       end else if (read_fire) begin
@@ -107,22 +100,32 @@ module sde_buffers_stim (
       .rdata  (rdata1)
   );
 
-  // Read data in the cycle after the read
+  // Read data in the cycle after the read, or a zero word after the last set
   logic data_half;
+  logic data_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= read_fire;
+      read_valid <= read_fire || zero_fire;
     end
   end
 
   always_ff @(posedge clk) begin
     data_half <= read_half;
+    data_zero <= zero_fire;
   end
 
-  assign read_data = data_half ? rdata1 : rdata0;
+  always_comb begin
+    if (data_zero) begin
+      read_data = '0;
+    end else if (data_half) begin
+      read_data = rdata1;
+    end else begin
+      read_data = rdata0;
+    end
+  end
 
   a_no_macro_clash : assert property (@(posedge clk) disable iff (!rst_n)
       !((write0 && read0) || (write1 && read1)));

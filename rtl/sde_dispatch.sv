@@ -24,7 +24,6 @@ module sde_dispatch
     output logic [63:0]  stim_wr_data,
     input  logic         stim_wr_free,
     output logic         stim_set_done,
-    output logic         stim_set_abort,
     output logic         exp_wr_en,
     output logic [7:0]   exp_wr_addr,
     output logic [63:0]  exp_wr_data,
@@ -128,7 +127,6 @@ module sde_dispatch
   logic         stim_load_ok;
   logic         stim_space;
   logic         stim_valid;
-  logic         stim_take;
   logic [255:0] stim_data;
   logic         exp_inflight;
   logic         exp_replay;
@@ -161,7 +159,7 @@ module sde_dispatch
       .free       (stim_wr_free),
       .ready      (1'b1),
       .set_end    (stim_close),
-      .take       (stim_take),
+      .take       (),
       .wr_en      (stim_wr_en),
       .wr_addr    (stim_wr_addr),
       .wr_data    (stim_wr_data)
@@ -378,17 +376,10 @@ module sde_dispatch
   assign sched_wr_slot = stim_data[253:248];
   assign sched_wr_data = stim_data;
 
-  // Sets cut by a fill reset: the engine drops the words already written
-  logic stim_written;
+  // Sets cut by a fill reset: the engine drops the expected and mask words
+  // already written. A cut stimulus set needs nothing, because the engine
+  // reads only closed stimulus halves.
   logic resp_written;
-
-  always_ff @(posedge clk) begin
-    if (restart || stim_close) begin
-      stim_written <= 1'b0;
-    end else if (stim_take) begin
-      stim_written <= 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (restart || resp_close) begin
@@ -400,10 +391,8 @@ module sde_dispatch
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      stim_set_abort <= 1'b0;
       resp_set_abort <= 1'b0;
     end else begin
-      stim_set_abort <= !rst_core_fill_n && (stim_written || stim_take);
       resp_set_abort <= !rst_core_fill_n && (resp_written || exp_take || mask_take);
     end
   end

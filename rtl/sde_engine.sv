@@ -19,7 +19,6 @@ module sde_engine (
     input  logic [63:0]  stim_wr_data,
     output logic         stim_wr_free,
     input  logic         stim_set_done,
-    input  logic         stim_set_abort,
     input  logic         exp_wr_en,
     input  logic [7:0]   exp_wr_addr,
     input  logic [63:0]  exp_wr_data,
@@ -88,36 +87,44 @@ module sde_engine (
   assign pipe_busy = (|token_payload) || (|token_trailer) || bcast_valid;
 
   // Sequencer
-  logic       start;
-  logic [5:0] first_slot;
-  logic [5:0] last_slot;
-  logic [8:0] last_pass;
-  logic [5:0] advance_slot;
-  logic [6:0] advance;
-  logic       push;
+  logic        start;
+  logic [5:0]  first_slot;
+  logic [5:0]  last_slot;
+  logic [8:0]  last_pass;
+  logic [8:0]  set_slots;
+  logic [8:0]  set_stim_words;
+  logic        sized;
+  logic [10:0] issue_limit;
+  logic [5:0]  advance_slot;
+  logic [6:0]  advance;
+  logic        push;
 
   sde_sequencer u_sequencer (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .run_start     (run_start),
-      .run_abort     (run_abort),
-      .slot_first    (slot_first),
-      .slot_last     (slot_last),
-      .loops         (loops),
-      .set_count     (set_count),
-      .pipe_busy     (pipe_busy),
-      .running       (running),
-      .start         (start),
-      .first_slot    (first_slot),
-      .last_slot     (last_slot),
-      .last_pass     (last_pass),
-      .advance_slot  (advance_slot),
-      .advance       (advance),
-      .push          (push),
-      .issue_payload (token_payload[0]),
-      .issue_trailer (token_trailer[0]),
-      .issue_final   (token_final[0]),
-      .issue_slot    (issue_slot)
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .run_start      (run_start),
+      .run_abort      (run_abort),
+      .slot_first     (slot_first),
+      .slot_last      (slot_last),
+      .loops          (loops),
+      .set_count      (set_count),
+      .pipe_busy      (pipe_busy),
+      .running        (running),
+      .start          (start),
+      .first_slot     (first_slot),
+      .last_slot      (last_slot),
+      .last_pass      (last_pass),
+      .set_slots      (set_slots),
+      .set_stim_words (set_stim_words),
+      .sized          (sized),
+      .issue_limit    (issue_limit),
+      .advance_slot   (advance_slot),
+      .advance        (advance),
+      .push           (push),
+      .issue_payload  (token_payload[0]),
+      .issue_trailer  (token_trailer[0]),
+      .issue_final    (token_final[0]),
+      .issue_slot     (issue_slot)
   );
 
   // Schedule tables
@@ -152,6 +159,7 @@ module sde_engine (
 
   // Stimulus buffers and prefetch
   logic        prefetch_on;
+  logic        prefetch_tail;
   logic        prefetch_space;
   logic        set_passed;
   logic [63:0] push_data;
@@ -164,8 +172,9 @@ module sde_engine (
       .stim_wr_data   (stim_wr_data),
       .stim_wr_free   (stim_wr_free),
       .stim_set_done  (stim_set_done),
-      .stim_set_abort (stim_set_abort),
+      .set_stim_words (set_stim_words),
       .prefetch_on    (prefetch_on),
+      .prefetch_tail  (prefetch_tail),
       .prefetch_space (prefetch_space),
       .set_passed     (set_passed),
       .read_valid     (push),
@@ -184,7 +193,9 @@ module sde_engine (
       .run_start      (start),
       .run_abort      (run_abort),
       .set_count      (set_count),
+      .sized          (sized),
       .prefetch_on    (prefetch_on),
+      .prefetch_tail  (prefetch_tail),
       .prefetch_space (prefetch_space),
       .set_passed     (set_passed),
       .push           (push),
@@ -250,6 +261,8 @@ module sde_engine (
   sde_buffers_resp u_resp_buffers (
       .clk            (clk),
       .rst_n          (rst_n),
+      .start          (start),
+      .set_slots      (set_slots),
       .exp_wr_en      (exp_wr_en),
       .exp_wr_addr    (exp_wr_addr),
       .exp_wr_data    (exp_wr_data),
@@ -268,7 +281,8 @@ module sde_engine (
       .ready_next     (ready_next),
       .ready_swap     (ready_swap),
       .exp_data       (exp_data),
-      .mask_data      (mask_data)
+      .mask_data      (mask_data),
+      .issue_limit    (issue_limit)
   );
 
   sde_resp_ctrl u_resp_ctrl (
@@ -307,8 +321,10 @@ module sde_engine (
       .resp_mask        (resp_mask)
   );
 
-  // A slot's payload reaches the broadcast register nine cycles after issue, within the limit of 11
+  // A slot's payload reaches the broadcast register nine cycles after issue, within the limit of 11.
+  // A core reset stops the core clock and clears the pipeline, so a window that a reset cut is skipped.
   a_payload_latency : assert property (@(posedge clk) disable iff (!rst_n)
-      $past(token_payload[0], 9) |-> bcast_valid && !bcast_last);
+      $past(token_payload[0], 9) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) &&
+      $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) |-> bcast_valid && !bcast_last);
 
 endmodule

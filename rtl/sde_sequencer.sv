@@ -16,6 +16,10 @@ module sde_sequencer (
     output logic [5:0]  first_slot,
     output logic [5:0]  last_slot,
     output logic [8:0]  last_pass,
+    output logic [8:0]  set_slots,
+    output logic [8:0]  set_stim_words,
+    output logic        sized,
+    input  logic [10:0] issue_limit,
 
     output logic [5:0]  advance_slot,
     input  logic [6:0]  advance,
@@ -29,6 +33,9 @@ module sde_sequencer (
 
   // Run state
   logic        starting;
+  logic        sizing;
+  logic        scanning;
+  logic        multiplying;
   logic        active;
   logic        trailer_due;
   logic        final_due;
@@ -45,8 +52,10 @@ module sde_sequencer (
 
   assign start = run_start && !running;
 
-  // Look up the advance of the slot after the current one
-  assign advance_slot = starting ? first_slot : slot + 6'd1;
+  // Look up the advance of the slot being scanned, or of the slot after the current one
+  logic [5:0] scan_slot;
+
+  assign advance_slot = scanning ? scan_slot : slot + 6'd1;
 
   // Issue decision
   logic issue;
@@ -54,8 +63,9 @@ module sde_sequencer (
   logic pass_wrap;
   logic run_end;
   logic trailer_now;
+  logic within_limit;
 
-  assign issue = active && !starting && !trailer_due && !run_abort && credit >= {3'b000, next_advance};
+  assign issue = active && !sizing && !trailer_due && !run_abort && within_limit && credit >= {3'b000, next_advance};
   assign slot_wrap = slot == last_slot;
   assign pass_wrap = pass == last_pass;
   assign run_end = slot_wrap && pass_wrap && set == last_set;
@@ -107,6 +117,103 @@ module sde_sequencer (
       if (run_abort) begin
         active <= 1'b0;
       end
+    end
+  end
+
+  // Size the set from the advances of the slot range and the loop count.
+  // Each scanned advance is added a cycle later, to keep the table lookup
+  // off the adder path.
+  logic        summing;
+  logic [6:0]  scan_advance;
+  logic [12:0] pass_bits;
+  logic [6:0]  pass_slots;
+  logic [14:0] set_bits;
+  logic [8:0]  multiplier;
+  logic [3:0]  multiply_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sizing <= 1'b0;
+      scanning <= 1'b0;
+      summing <= 1'b0;
+      multiplying <= 1'b0;
+      sized <= 1'b0;
+    end else if (start) begin
+      sizing <= 1'b1;
+      scanning <= 1'b1;
+      summing <= 1'b0;
+      multiplying <= 1'b0;
+      sized <= 1'b0;
+    end else if (run_abort) begin
+      sizing <= 1'b0;
+      scanning <= 1'b0;
+      summing <= 1'b0;
+      multiplying <= 1'b0;
+      sized <= 1'b0;
+    end else begin
+      summing <= scanning;
+      sized <= multiplying && multiply_step == 4'd0;
+      if (scanning && scan_slot == last_slot) begin
+        scanning <= 1'b0;
+      end
+      if (summing && !scanning) begin
+        multiplying <= 1'b1;
+      end
+      if (multiplying && multiply_step == 4'd0) begin
+        sizing <= 1'b0;
+        multiplying <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      scan_slot <= slot_first;
+    end else if (scanning) begin
+      scan_slot <= scan_slot + 6'd1;
+      scan_advance <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pass_bits <= '0;
+      pass_slots <= '0;
+      set_bits <= '0;
+      set_slots <= '0;
+      multiplier <= loops;
+      multiply_step <= 4'd8;
+    end else if (summing) begin
+      pass_bits <= pass_bits + {6'd0, scan_advance};
+      pass_slots <= pass_slots + 7'd1;
+    end else if (multiplying) begin
+      set_bits <= {set_bits[13:0], 1'b0} + (multiplier[8] ? {2'b00, pass_bits} : 15'd0);
+      set_slots <= {set_slots[7:0], 1'b0} + (multiplier[8] ? {2'b00, pass_slots} : 9'd0);
+      multiplier <= {multiplier[7:0], 1'b0};
+      multiply_step <= multiply_step - 4'd1;
+    end
+  end
+
+  // Stimulus words of a set, without the padding of its last beat
+  assign set_stim_words = set_bits[14:6];
+
+  // Payloads issued in this run, held to 16 ahead of the expected and mask words written
+  logic [10:0]        issued;
+  logic signed [10:0] room_now;
+  logic signed [10:0] room_after;
+
+  assign room_now = issue_limit - issued;
+  assign room_after = issue_limit + ~issued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      issued <= '0;
+      within_limit <= 1'b0;
+    end else begin
+      if (issue) begin
+        issued <= issued + 11'd1;
+      end
+      within_limit <= issue ? room_after >= 11'sd0 : room_now >= 11'sd0;
     end
   end
 

@@ -7,8 +7,10 @@ module sde_window (
     input  logic         run_start,
     input  logic         run_abort,
     input  logic [15:0]  set_count,
+    input  logic         sized,
 
     output logic         prefetch_on,
+    output logic         prefetch_tail,
     output logic         prefetch_space,
     input  logic         set_passed,
     input  logic         push,
@@ -23,22 +25,30 @@ module sde_window (
 
   localparam int DEPTH = 6;
 
-  // Sets that the prefetch may still read in this run
+  // Sets that the prefetch may still read in this run. The prefetch starts
+  // once the set size is known, and after the last set it pushes zero words,
+  // which the last slots take when the run's advances overrun its stimulus.
   logic [15:0] sets_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_on <= 1'b0;
+      prefetch_tail <= 1'b0;
       sets_left <= '0;
     end else if (run_start) begin
-      prefetch_on <= set_count != '0;
+      prefetch_on <= 1'b0;
+      prefetch_tail <= 1'b0;
       sets_left <= set_count;
     end else if (run_abort) begin
       prefetch_on <= 1'b0;
+      prefetch_tail <= 1'b0;
+    end else if (sized) begin
+      prefetch_on <= 1'b1;
     end else if (set_passed) begin
       sets_left <= sets_left - 16'd1;
       if (sets_left == 16'd1) begin
         prefetch_on <= 1'b0;
+        prefetch_tail <= 1'b1;
       end
     end
   end
