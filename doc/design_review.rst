@@ -28,7 +28,7 @@ review of the plan.
      - Each buffer type swaps at its read pointer, and the dispatcher
        reads the FIFO with two cursors (stimulus and schedule, expected and
        mask), so waiting expected and mask words do not block stimulus.
-     - ``+test=workload`` and ``+test=roundtrip``, back-to-back full-density
+     - ``+test=workload`` and ``+test=round_trip``, back-to-back full-density
        sets at round trips of 0, 40 and 64 cycles, at least 937.5 payload
        words per 1000 cycles
    * - R2. A response swap leaves a release gap
@@ -50,7 +50,7 @@ review of the plan.
      - On an impending overflow the enabled lanes that are still empty are
        disabled as late. The time-out counted only while another enabled lane
        held a word. C2 and C4 change both rules (see below).
-     - ``+test=errors``, with a dead lane, a lane 33 words late, and a common
+     - ``+test=lane_errors``, with a dead lane, a lane 33 words late, and a common
        stimulus pause that disables no lane
    * - R4. A reset of one side is not carried across the crossings
      - A ring reset alone cleared the toggle request while the acknowledge
@@ -64,7 +64,8 @@ review of the plan.
        reset are answered with an error, ``fill_tready`` is gated by the
        asynchronously asserted synchronizer outputs, and the FIFO pointers
        are cleared only through a flush handshake.
-     - ``+test=resets``, each reset alone in every cycle of a ring transfer
+     - ``+test=reset_core``, ``+test=reset_fill_ring`` and
+       ``+test=reset_all``, each reset alone in every cycle of a ring transfer
        and of a fill beat, at the minimum length, with an access in the first
        cycle after each reset ends
    * - R5. The clock mux flops have no scan clock
@@ -85,7 +86,7 @@ review of the plan.
        constraints, cells with balanced rise and fall in the mux and tree,
        and the pulse width measured at every corner.
      - Sign-off pulse width slack in F-high and F-low, the pulse-width
-       script, and ``+test=modeswitch`` on the RTL and the final netlist
+       script, and ``+test=mode_switch`` on the RTL and the final netlist
    * - R7. The floorplan table does not fit
      - At five lanes three stacked fail logs need 252 um against 218 um. At
        four lanes the columns left 4 um at pin edges, the east region could
@@ -147,9 +148,12 @@ review of the plan.
        written, against the mask of set 0.
      - serious
      - Beat types may come in any order. A response word is released only
-       when its expected and mask words are written, and ``ERROR.EXP_WAIT``
-       is set if a lane fills while the release waits.
-     - ``+test=errors``, the C1 case
+       when its expected and mask words are written. The stimulus is held at
+       most 16 payload words ahead of the expected and mask words written,
+       so that responses never wait long enough to fill an alignment FIFO
+       when the lanes are close in skew. ``ERROR.EXP_WAIT`` is set if a lane
+       fills while the release waits.
+     - ``+test=schedule``, the C1 case as a full compare
    * - C2. One faulty device disables every healthy site
      - A stray word on lane 0 at idle made lanes 1 to 3 time out. Two
        repeated packets on lane 0 made the empty healthy lanes late at the
@@ -159,14 +163,14 @@ review of the plan.
        the lane is owed nothing disables that lane (stray), and a trailer
        with the wrong sequence number at the FIFO input disables it
        (sequence). Only lanes that are owed words can be late or time out.
-     - ``+test=errors``
+     - ``+test=packet_errors``
    * - C3. The response schedule can be overwritten while responses are owed
      - Schedule writes were allowed as soon as the sequencer stopped, while
        responses to the last packets were still owed.
      - serious
      - The engine is idle, and schedule beats are written, only when no run
        is active and no enabled lane is owed a word.
-     - ``+test=errors``
+     - ``+test=schedule``
    * - C4. The engine hangs with no error when no site responds
      - The time-out counted only while another lane held a word. With no
        enabled site responding it did not start, and the run did not end.
@@ -174,7 +178,7 @@ review of the plan.
      - The time-out counts while the lane is owed words and receives none.
        Once every lane is disabled, the owed words are stepped through
        without compare, so the run ends.
-     - ``+test=errors``
+     - ``+test=lane_errors``
    * - C5. After a core reset the rest of a set is taken as a new set
      - After a core reset alone, the remaining beats of the set that the fill
        was sending were taken as the start of a new set.
@@ -182,7 +186,7 @@ review of the plan.
      - An in-set flag on the fill side that only the fill reset clears. After
        a core reset alone, the beats up to and including the next
        ``fill_tlast`` are accepted and dropped.
-     - ``+test=resets``
+     - ``+test=reset_core``
    * - C6. A short select pulse gives a 20 ps clock pulse
      - With ``pll_a`` edges at 0, 709, 1418, 2127 and 2836 ps and ``pll_b``
        edges at 19, 1083, 2147 and 3211 ps, the select went to ``pll_b`` just
@@ -192,8 +196,8 @@ review of the plan.
      - The mux holds the select in a register and takes a new value only
        once the leg that it last chose is on, and both legs act on that held
        value.
-     - ``+test=modeswitch`` with select pulses of 0.5 to 5 ns, and the
-       pulse-width script
+     - ``+test=mode_switch`` with select pulses of 0.5 to 5 ns, and the
+       clock check (pulse widths at every corner)
 
 C2 and C4 change the time-out and late rules of R3. Under R3 a lane's
 time-out counted only while another enabled lane held a word, so that a pause
