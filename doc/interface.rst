@@ -258,7 +258,10 @@ After a fill reset alone
   when the reset comes. If a set's stimulus was already complete but its
   expected or mask words were not, the stimulus half is kept and the
   expected and mask words of that set are dropped, so the two sides are out
-  of step. Follow such a fill reset with a core reset.
+  of step. The run then sends the kept stimulus and stops 16 payload words
+  into that set, with ``STATUS`` reading ``RUNNING`` and ``DRAINING``, and
+  stays there. Follow such a fill reset with a core reset. Sets sent before
+  that core reset are lost.
 
 After a ring reset alone
   The ring node is cleared. The node leaves reset at the second rising
@@ -449,8 +452,10 @@ expected and mask words that it needs have been written by the fill. If a
 lane's FIFO fills while the release waits for them, ``ERROR.EXP_WAIT`` is
 set.
 
-A lane is owed one word for each stimulus word (payload or trailer) sent
-since the run started, less the words it has received. A lane is disabled,
+Outside a run, and in a lane not enabled at the run start, ``site_rx``
+words are ignored and flag nothing. A lane is owed one word for each
+stimulus word (payload or trailer) sent since the run started, less the words
+it has received. A lane is disabled,
 and its cause flag set in ``LANE_STATUS``, in these cases:
 
 .. list-table::
@@ -473,11 +478,14 @@ and its cause flag set in ``LANE_STATUS``, in these cases:
 
 A lane counts as empty in a cycle only if no word arrives there in that
 cycle. A lane may therefore trail another enabled lane by up to 29 words, and
-at 30 it is disabled as late. This limit includes any words that wait for
-expected and mask words (at most 16, see above), so with a skew of more than
-about 13 words and a fill that sends expected and mask words late, the
-leading lane can fill while every lane holds words. It is then disabled with
-the overflow cause and ``ERROR.EXP_WAIT`` is set.
+at 30 it is disabled as late. Words that wait for expected and mask words
+do not add to the skew, because the stimulus is at most 16 payload words
+ahead of them, so a leading lane holds at most the larger of the two. The
+overflow cause therefore needs a device that sends more words than it is
+owed before its sequence check can see it, for example one that repeats a
+packet while its lane leads by 14 words or more. ``ERROR.EXP_WAIT`` is set
+when a lane fills while the release waits for expected and mask words, which
+likewise needs such a device.
 
 Full throughput holds for round trips of up to 64 core cycles. Longer round
 trips work at a lower rate, because the expected and mask halves are freed
@@ -539,7 +547,8 @@ Configuration ring
 The ring carries frames of 8 bytes, one byte per ``ring_clk`` cycle, with
 ``ring_in_valid`` high for all 8. Bytes pass through the node with one cycle
 of delay. The node takes each run of consecutive valid bytes that follows an
-idle cycle as a new frame. A run shorter than 8 bytes is a broken frame: the
+idle cycle as a new frame, and in a longer run the byte after the eighth
+starts the next frame, so frames may follow each other with no idle cycle. A run shorter than 8 bytes is a broken frame: the
 node makes no register access and sends no response for it, and whatever part
 of it the node passes on is broken as well, so the next node drops it too. A
 frame with a gap therefore leaves only broken frames on ``ring_out``.
@@ -607,7 +616,7 @@ Registers are 32 bits wide. Reserved bits read as 0.
        the run after the current slot, closing the packet with its trailer;
        the unread words of the current sets stay in the buffers, so apply a
        core reset before the next run); both written together while idle
-       send no slot and leave the engine idle
+       have no effect at all, so no slot is sent and nothing is cleared
    * - 0x02
      - ``STATUS``
      - RO

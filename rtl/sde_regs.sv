@@ -101,7 +101,7 @@ module sde_regs #(
       run_start <= 1'b0;
       run_abort <= 1'b0;
     end else begin
-      run_start <= control_write & request_data[0] & engine_idle;
+      run_start <= control_write & request_data[0] & ~request_data[1] & engine_idle;
       run_abort <= control_write & request_data[1];
     end
   end
