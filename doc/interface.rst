@@ -452,8 +452,10 @@ expected and mask words that it needs have been written by the fill. If a
 lane's FIFO fills while the release waits for them, ``ERROR.EXP_WAIT`` is
 set.
 
-Outside a run, and in a lane not enabled at the run start, ``site_rx``
-words are ignored and flag nothing. A lane is owed one word for each
+Before the first run after a core reset, and in a lane not enabled at the
+run start, ``site_rx`` words are ignored and flag nothing. After a run ends,
+a lane that took part in it still flags a stray word until the next run
+starts. A lane is owed one word for each
 stimulus word (payload or trailer) sent since the run started, less the words
 it has received. A lane is disabled,
 and its cause flag set in ``LANE_STATUS``, in these cases:
