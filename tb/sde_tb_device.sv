@@ -19,6 +19,7 @@ package sde_tb_pkg;
     bit    missing_last [int];
     bit    extra_last [int];
     bit    repeat_packet [int];
+    int    trailer_pause [int];
 
     longint cycle;
     int    packet_number;
@@ -52,6 +53,7 @@ package sde_tb_pkg;
       missing_last.delete();
       extra_last.delete();
       repeat_packet.delete();
+      trailer_pause.delete();
       dead = 0;
       extra_delay = 0;
     endfunction
@@ -130,6 +132,7 @@ package sde_tb_pkg;
           end
           response = make_trailer(sequence_number, crc ^ (bad_crc.exists(packet_number) ? 32'h0000_0100 : 32'h0));
           last = !missing_last.exists(packet_number);
+          if (trailer_pause.exists(packet_number)) due += trailer_pause[packet_number];
         end
         schedule(due, response, last);
         packet_data.push_back(response);

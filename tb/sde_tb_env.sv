@@ -606,6 +606,7 @@ package sde_tb_env_pkg;
     localparam int ORDER_INTERLEAVE = 0;
     localparam int ORDER_BLOCKS = 1;
     localparam int ORDER_RANDOM = 2;
+    localparam int ORDER_STIMULUS_LAST = 3;
 
     function logic [255:0] beat_of(input word_t words [$], input int base, input int count, input int beat);
       logic [255:0] data;
@@ -649,6 +650,8 @@ package sde_tb_env_pkg;
         gap = 0;
         if (order == ORDER_BLOCKS) begin
           kind = (taken[0] < count[0]) ? 0 : (taken[1] < count[1]) ? 1 : 2;
+        end else if (order == ORDER_STIMULUS_LAST) begin
+          kind = (taken[1] < count[1]) ? 1 : (taken[2] < count[2]) ? 2 : 0;
         end else if (order == ORDER_INTERLEAVE) begin
           while (taken[kind] >= count[kind]) kind = (kind + 1) % 3;
         end else begin
@@ -968,6 +971,22 @@ package sde_tb_env_pkg;
       wait_idle(5000.0, "single slot");
       check_run("single slot", 32'h0, '1, 32'h0, '1, 0);
 
+      // Sets of one slot with a pause before the last, so that the last packet closes after its first words are
+      // compared, and with lane 2 answering the last trailer 6 cycles late
+      configure(9, 9, 1, 3, ALL_LANES, 256);
+      plan_sets(3);
+      device[2].trailer_pause[0] = 6;
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      for (int s = 0; s < SITES; s++) received_base[s] = device[s].words_sent;
+      queue_set(0, ORDER_INTERLEAVE);
+      queue_set(1, ORDER_INTERLEAVE);
+      start_run();
+      for (int cycle = 0; cycle < 2000 && !all_lanes_received(2); cycle++) @(negedge vif.core_clk_out);
+      core_cycles(20);
+      queue_set(2, ORDER_INTERLEAVE);
+      wait_idle(5000.0, "last set after a pause");
+      check_run("last set after a pause", 32'h0, '1, 32'h0, '1, 0);
+
       // Lanes 1 and 3 left out, their devices send nothing useful
       configure(0, 63, 1, 2, 32'h5, 256);
       device[1].dead = 1'b1;
@@ -1135,6 +1154,11 @@ package sde_tb_env_pkg;
       reg_expect(REG_PACKETS, 32'h0, '1, "PACKETS after core reset");
       reg_expect(REG_SLOT_RANGE, 32'h3F00, '1, "SLOT_RANGE after core reset");
 
+      // Wait past TIMEOUT with no run, since words owed before the reset are owed no longer
+      core_cycles(300);
+      reg_expect(REG_LANE_STATUS, 32'h0, '1, "LANE_STATUS idle after core reset");
+      reg_expect(REG_STATUS, 32'h1, '1, "STATUS idle after core reset");
+
       // The schedule tables are kept over the reset
       small_set_run(2, "after core reset");
       for (int n = 0; n < 2; n++) queue_set(n, ORDER_RANDOM);
@@ -1214,6 +1238,8 @@ package sde_tb_env_pkg;
       logic [31:0] data;
       bit          answered;
       int          taken;
+      int          set_beats;
+      int          last_word;
       random_tables(1);
       for (int slot = 0; slot < 64; slot++) stimulus_table[slot].advance = 7'd16;
       load_tables(0, 63);
@@ -1222,20 +1248,24 @@ package sde_tb_env_pkg;
         device[s].round_trip = 20;
       end
 
-      // Fill reset in the middle of the second set of a run
+      // Fill reset in the middle of the second set of a run. The last payload word of set 0 fails on lane 2, and
+      // its fail pulse shows that every expected and mask word of set 0 has been written, so that the reset
+      // drops only the open set.
       configure(0, 63, 4, 3, ALL_LANES, 256);
       plan_sets(3);
+      last_word = slots_per_set - 1;
+      device[2].flip_bits[16 * (last_word / 15) + last_word % 15] = '1;
       for (int s = 0; s < SITES; s++) predict_lane(s);
+      if (predicted[2].size() != 1) fail("failing last word of set 0 not set up");
       start_run();
       taken = fill_beats_taken;
       queue_set(0, ORDER_INTERLEAVE);
       queue_set(1, ORDER_INTERLEAVE);
-      while (!(fill_beats_taken >= taken + 144 + 20)) @(negedge vif.fill_clk);
-
-      // Hold the fill until the FIFO has emptied into the free halves, because a fill reset drops every beat
-      // still in the FIFO, so a closed set there would be lost
+      set_beats = beats_of_kind(0) + beats_of_kind(1) + beats_of_kind(2);
+      while (!(fill_beats_taken >= taken + set_beats + 20)) @(negedge vif.fill_clk);
       fill_hold = 1'b1;
-      core_cycles(100);
+      for (int cycle = 0; cycle < 20000 && fail_pulses[2] == 0; cycle++) @(negedge vif.core_clk_out);
+      if (fail_pulses[2] == 0) fail("no site_fail for the last word of set 0 with the fill held in set 1");
       note($sformatf("fill reset in mid-set, %0d payload words sent", tx_payload_seen));
       vif.fill_rst_n = 1'b0;
       #(FILL_RESET_NS);
@@ -1247,7 +1277,64 @@ package sde_tb_env_pkg;
       queue_set(1, ORDER_INTERLEAVE);
       queue_set(2, ORDER_INTERLEAVE);
       wait_idle(20000.0, "after fill reset");
-      check_run("after fill reset", 32'h0, '1, 32'h0, '1, 0);
+      check_run("after fill reset", 32'h0, '1, 32'h0, '1, 1);
+
+      // Fill reset while set 2 is closed and its stimulus written, but its expected and mask words wait in the
+      // FIFO for the half of set 0. Responses come 300 cycles late, so that half cannot be free before the reset.
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 300;
+      end
+      configure(0, 39, 1, 3, ALL_LANES, 1000);
+      plan_sets(3);
+      device[1].flip_bits[16 * 4 + 0] = '1;
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      for (int s = 0; s < SITES; s++) received_base[s] = device[s].words_sent;
+      start_run();
+      queue_set(0, ORDER_BLOCKS);
+      queue_set(1, ORDER_BLOCKS);
+      queue_set(2, ORDER_STIMULUS_LAST);
+      for (int cycle = 0; cycle < 5000 && tx_payload_seen <= 2 * slots_per_set; cycle++) @(negedge vif.core_clk_out);
+      last_word = slots_per_set - 1;
+      if (tx_payload_seen <= 2 * slots_per_set) fail("no stimulus from set 2 before the fill reset");
+      if (all_lanes_received(last_word + last_word / 15 + 1)) fail("set 0 fully answered before the fill reset");
+      note($sformatf("fill reset with the expected words of set 2 unwritten, %0d payload words sent", tx_payload_seen));
+      vif.fill_rst_n = 1'b0;
+      #(FILL_RESET_NS);
+      vif.fill_rst_n = 1'b1;
+
+      // Check that the stimulus of set 2 is kept and stops 16 words in, since its expected words never come
+      core_cycles(1000);
+      if (tx_payload_seen != 2 * slots_per_set + 16) begin
+        fail($sformatf("%0d payload words sent after a fill reset left set 2 without expected words, expected %0d",
+                       tx_payload_seen, 2 * slots_per_set + 16));
+      end
+      reg_expect(REG_STATUS, 32'h6, '1, "STATUS with the two sides out of step");
+      reg_expect(REG_PACKETS, tx_packets_seen, '1, "PACKETS with the two sides out of step");
+      reg_expect(REG_LANE_STATUS, 32'h0, '1, "LANE_STATUS with the two sides out of step");
+      reg_expect(REG_ERROR, 32'h0, '1, "ERROR with the two sides out of step");
+      for (int s = 0; s < SITES; s++) begin
+        if (fail_pulses[s] != predicted[s].size()) begin
+          fail($sformatf("lane %0d gave %0d site_fail pulses before the core reset, expected %0d", s, fail_pulses[s], predicted[s].size()));
+        end
+      end
+
+      // Recover with a core reset, then run clean with the tables kept
+      tx_open = 1'b0;
+      pulse_core_reset(CORE_RESET_NS);
+      core_cycles(40);
+      reg_expect(REG_STATUS, 32'h1, '1, "STATUS after the core reset that follows the fill reset");
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 20;
+      end
+      configure(0, 63, 2, 2, ALL_LANES, 256);
+      plan_sets(2);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < 2; n++) queue_set(n, ORDER_RANDOM);
+      wait_idle(20000.0, "after fill and core reset");
+      check_run("after fill and core reset", 32'h0, '1, 32'h0, '1, 0);
 
       // Fill reset with a closed set in the FIFO behind two full halves. A decoy with other words is sent
       // as the third set, so that a set that outlives the reset shows up in the stimulus.
@@ -1450,6 +1537,7 @@ package sde_tb_env_pkg;
     endtask
 
     task test_lane_errors();
+      logic [31:0] status_value;
       random_tables(0);
       load_tables(0, 63);
       for (int s = 0; s < SITES; s++) begin
@@ -1504,6 +1592,32 @@ package sde_tb_env_pkg;
         end
       end
       device[1].extra_delay = 0;
+
+      // Lanes 1 to 4 trail lane 0 by 20 words while the expected and mask beats come slowly after the stimulus.
+      // Lane 0 may fill and then must be the one disabled, with the overflow cause and ERROR.EXP_WAIT.
+      device[0].round_trip = 20;
+      for (int s = 1; s < SITES; s++) device[s].round_trip = 40;
+      configure(0, 63, 1, 2, ALL_LANES, 1000);
+      plan_sets(2);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < 2; n++) begin
+        for (int b = 0; b < beats_of_kind(0); b++) queue_beat(n, 0, b, 1'b0, 0);
+        for (int b = 0; b < beats_of_kind(1); b++) begin
+          queue_beat(n, 1, b, 1'b0, 16);
+          queue_beat(n, 2, b, b == beats_of_kind(2) - 1, 16);
+        end
+      end
+      note("lane 0 20 words ahead, expected and mask words late");
+      wait_idle(20000.0, "expected words late with skew");
+      reg_read(REG_LANE_STATUS, status_value);
+      if (status_value == 32'h0) begin
+        note("no lane filled");
+        check_run("expected words late with skew", 32'h0, '1, 32'h0, '1, 0);
+      end else begin
+        check_run("expected words late with skew", lane_cause(0, CAUSE_OVERFLOW), '1, 32'h2, ALL_LANES & ~1, 0);
+      end
+      for (int s = 0; s < SITES; s++) device[s].round_trip = 20;
 
       // Round trip longer than a set, so that the expected and mask words of set 2 wait in the FIFO until the
       // last word of set 0 is compared and its half is free. The stimulus must stop at word 16 of set 2.
@@ -1879,6 +1993,30 @@ package sde_tb_env_pkg;
       queue_set(0, ORDER_INTERLEAVE);
       wait_idle(20000.0, "run with the new values");
       check_run("run with the new values", 32'h0, '1, 32'h0, '1, 1);
+
+      // START and ABORT together while idle, with a closed set in the buffers
+      note("START and ABORT together while idle");
+      configure(0, 7, 1, 1, ALL_LANES, 256);
+      plan_sets(1);
+      queue_set(0, ORDER_INTERLEAVE);
+      wait_fill_drained(5000.0);
+      core_cycles(60);
+      reg_write(REG_CONTROL, 32'h3);
+      core_cycles(300);
+      reg_expect(REG_STATUS, 32'h1, '1, "STATUS after START and ABORT together");
+      reg_expect(REG_LANE_STATUS, 32'h0, '1, "LANE_STATUS after START and ABORT together");
+      reg_expect(REG_ERROR, 32'h0, '1, "ERROR after START and ABORT together");
+
+      // Clear the unread set with a core reset, as after any ABORT, and run clean
+      pulse_core_reset(CORE_RESET_NS);
+      core_cycles(40);
+      configure(0, 63, 1, 2, ALL_LANES, 256);
+      plan_sets(2);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < 2; n++) queue_set(n, ORDER_INTERLEAVE);
+      wait_idle(20000.0, "run after START and ABORT together");
+      check_run("run after START and ABORT together", 32'h0, '1, 32'h0, '1, 0);
     endtask
 
     // Start the monitors and run one test
