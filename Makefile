@@ -4,8 +4,12 @@ DESIGN := pectolite_sde
 BUILD := build/$(DESIGN)
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+VIEWS := $(BUILD)/views
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+
+# Layout runs repeat exactly only at a fixed thread count
+FLOW_CORES := 8
 export FLOW_HOME
 
 RTL_FILES ?= rtl/sde_pkg.sv $(filter-out rtl/sde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -16,11 +20,17 @@ SITES ?=
 OUTLINE_UTILIZATION := 0.60
 KEEPOUT_SIZE := 40
 
-.PHONY: all synth place check check-cases clean
-all: place check
+.PHONY: all synth place cts grt route eco final spef views check check-cases clean
+all: final spef views check
 
 synth: $(BUILD)/synth.v
 place: $(BUILD)/placed.def runs/placed.png
+cts: $(BUILD)/cts.rpt
+grt: $(BUILD)/grt.rpt
+route: $(BUILD)/route.rpt
+eco: $(BUILD)/eco.rpt
+final: $(BUILD)/final.def $(BUILD)/final.gds runs/final.png
+views: $(VIEWS)/stamp
 
 # Record the content of each stage's inputs, so that a stage runs again
 # only when that content changes
@@ -33,14 +43,48 @@ endef
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_INPUTS),SITES=$(SITES))
 
+# Scripts and settings of each stage
+CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts_post.tcl flow/repair_scan_hold.tcl flow/report_timing.tcl \
+  flow/libraries.tcl $(wildcard sdc/*.sdc)
+ROUTE_INPUTS := flow/route.mk flow/repair_scan_hold.tcl
+FINAL_INPUTS := flow/final_pre.tcl flow/write_def.tcl
+PLACE_INPUTS := flow/config.mk $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS) flow/eco_hold.tcl \
+  flow/write_views.tcl flow/check_flow.tcl,$(wildcard flow/*.tcl))
+
 $(BUILD)/flow.stamp: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BUILD)/synth.v $(SDC) flow/*.tcl flow/config.mk $(FLOW_INPUTS),$(OUTLINE_UTILIZATION) $(KEEPOUT_SIZE) $(NUM_CORES))
+	$(call stamp,$(BUILD)/synth.v $(SDC) $(PLACE_INPUTS) $(FLOW_INPUTS),$(OUTLINE_UTILIZATION) $(KEEPOUT_SIZE) $(FLOW_CORES))
+
+$(BUILD)/cts.stamp: $(BUILD)/placed.def FORCE
+	$(call stamp,$(BUILD)/placed.def $(CTS_INPUTS) $(FLOW_INPUTS),)
+
+$(BUILD)/grt.stamp: $(BUILD)/cts.rpt FORCE
+	$(call stamp,$(FLOW_RESULTS)/4_cts.odb $(ROUTE_INPUTS),)
+
+$(BUILD)/route.stamp: $(BUILD)/grt.rpt FORCE
+	$(call stamp,$(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_INPUTS),)
+
+$(BUILD)/eco.stamp: $(BUILD)/route.rpt FORCE
+	$(call stamp,$(FLOW_RESULTS)/5_3_fillcell.odb flow/eco_hold.tcl,)
+
+$(BUILD)/final.stamp: $(BUILD)/eco.rpt FORCE
+	$(call stamp,$(FLOW_RESULTS)/5_route.odb $(FINAL_INPUTS),)
 
 include tools/tools.mk
+-include tools/checks.mk
 
-# Picture of the placed layout
+# Parasitics of the final layout for each corner. The ASAP7 extraction rules
+# have one corner, so one extraction serves the slow, typical and fast corners.
+$(BUILD)/final_slow.spef $(BUILD)/final_typical.spef $(BUILD)/final_fast.spef &: $(BUILD)/final.def
+	for corner in slow typical fast; do cp $(FLOW_RESULTS)/6_final.spef $(BUILD)/final_$$corner.spef; done
+
+spef: $(BUILD)/final_slow.spef
+
+# Pictures of the placed and the final layout
 runs/placed.png: $(BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+runs/final.png: $(BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
 
 # Floorplan and scan checks of the placed design
 check: $(BUILD)/placed.def
@@ -55,6 +99,16 @@ check-cases:
 	else \
 	  echo "check_layout rejected the bad layout, as it must"; \
 	fi
+
+# Continuous integration: the flow through detailed routing with its
+# checks, the early sign-off on the placed layout, and the floorplan checks
+.PHONY: ci-flow ci-early ci-floorplan
+ci-flow: check-route
+
+ci-early: $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(BUILD)/signoff-early
+
+ci-floorplan: check check-cases
 
 clean:
 	rm -rf $(BUILD)

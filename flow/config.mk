@@ -12,6 +12,11 @@ export SDC_FILE ?= $(FLOW_DIR)../sdc/func_high.sdc
 # Cells and corners
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
+
+# Repair at the slow and the fast corner, each with the macros' typical views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export MACRO_NAMES = fakeregfile_64x64 fakeram_256x64 fakeram7_64x256 fakeram_256x128
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
@@ -33,10 +38,19 @@ export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)clock_root.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)place_repair.tcl
 export SCAN_CHAINS = 16
 
-# Routing
+# Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The stock metrics reports never end where an input selects the clock ahead
+# of a port budget's reference pin
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and finishing
+include $(FLOW_DIR)clock.mk
+include $(FLOW_DIR)route.mk

@@ -27,7 +27,7 @@ proc soft_blockage {x1 y1 x2 y2} {
 for {set lane 0} {$lane < $sites} {incr lane} {
   set column [expr {$lane / 2}]
   set upper [expr {$lane % 2 || $lane == $sites - 1}]
-  set y [expr {$core_height - ($upper ? 1 : 2) * $log_height}]
+  set y [expr {$core_height - ($upper ? $log_height : $log_stack)}]
   place_at [lindex $fail_logs $lane] [lindex $log_x $column] $y R0
 }
 
@@ -35,22 +35,22 @@ for {set lane 0} {$lane < $sites} {incr lane} {
 set y [expr {$core_height - $pattern_stack}]
 foreach name {exp0 mask0 exp1 mask1} {
   place_at $pattern_ram($name) $pattern_x $y R0
-  set y [expr {$y + $pattern_height}]
+  set y [expr {$y + $pattern_height + $stack_gap}]
 }
 
 # Response schedule at mid height, pins west
 place_at $schedule_ram(rsched0) $response_x $response_y R0
-place_at $schedule_ram(rsched1) $response_x [expr {$response_y + $schedule_height}] R0
+place_at $schedule_ram(rsched1) $response_x [expr {$response_y + $schedule_height + $stack_gap}] R0
 
 # Stimulus tables and buffers, pins west toward the pack logic
 set y 0.0
 foreach name {tsched0 tsched1} {
   place_at $schedule_ram($name) $stimulus_x $y R0
-  set y [expr {$y + $schedule_height}]
+  set y [expr {$y + $schedule_height + $stack_gap}]
 }
 foreach name {stim0 stim1} {
   place_at $pattern_ram($name) $stimulus_x $y R0
-  set y [expr {$y + $pattern_height}]
+  set y [expr {$y + $pattern_height + $stack_gap}]
 }
 
 # FIFO macros under the fill pins, in back-to-back pairs whose pins face outward

@@ -116,11 +116,14 @@ set x [expr {$response_x + $schedule_width}]
 set stimulus_x [expr {$x + $pack_width + $channel}]
 set east_margin [expr {$core_width - $stimulus_x - $schedule_width}]
 
-# Heights of the stacks
-set log_stack [expr {2 * $log_height}]
-set pattern_stack [expr {4 * $pattern_height}]
-set response_stack [expr {2 * $schedule_height}]
-set stimulus_stack [expr {2 * $schedule_height + 2 * $pattern_height}]
+# Heights of the stacks. Stacked macros keep a gap of four rows, because the
+# router cannot reach a pin at the top of one macro's pin edge when the next
+# macro's obstruction sits right above it.
+set stack_gap 1.08
+set log_stack [expr {2 * $log_height + $stack_gap}]
+set pattern_stack [expr {4 * $pattern_height + 3 * $stack_gap}]
+set response_stack [expr {2 * $schedule_height + $stack_gap}]
+set stimulus_stack [expr {2 * $schedule_height + 2 * $pattern_height + 3 * $stack_gap}]
 foreach {stack label} [list $log_stack "fail log column" $pattern_stack "expected and mask column" \
                           $stimulus_stack "stimulus column"] {
   if {$stack > $core_height} {

@@ -107,6 +107,20 @@ foreach root [lsort [array names domain]] {
   }
   set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
+  # Put the clock mux flops together at the head of the domain's first chain.
+  # In scan shift they take scan_clk ahead of the core tree, so each link from
+  # one of them to a core flop needs hold delay, and this leaves one such link.
+  set mux_head {}
+  set others {}
+  foreach inst $ordered {
+    if {[string match u_clock_mux.* [$inst getName]]} {
+      lappend mux_head $inst
+    } else {
+      lappend others $inst
+    }
+  }
+  set ordered [concat $mux_head $others]
+
   set chains $chains_of($root)
   set length [expr {int(ceil(double([llength $ordered]) / $chains))}]
   for {set chain 0} {$chain < $chains} {incr chain} {

@@ -1,11 +1,15 @@
 Runs
 ====
 
-Timing is setup at the slow corner (SS, 0.63 V, 100 C) in func_high, with
-ideal clocks, scan flops, clock gates, derates and uncertainty, and wires
-estimated from placement. SRAM timing rests on the typical-only fakeram views
-with the SDC's 10% derate, so every figure here is an estimate. Area is
-standard cells at the scan flops' size, macros aside.
+Up to placement, timing is setup at the slow corner (SS, 0.63 V, 100 C) in
+func_high, with ideal clocks, scan flops, clock gates, derates and
+uncertainty, and wires estimated from placement. From the clock tree on, it is
+the worst of func_high and func_low with propagated clocks: setup at SS, hold
+at FF, and hold in scan_shift at either corner, on placement estimates (tree),
+global routes, or extracted wires (route and later). SRAM timing rests on the
+typical-only fakeram views with the SDC's 10% derate, so every figure here is
+an estimate. Area is standard cells at the scan flops' size, macros aside, up
+to placement, and the design area with macros from the tree on.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +22,9 @@ standard cells at the scan flops' size, macros aside.
      - Utilization
      - WNS (ps)
      - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
      - Record
    * - First synthesis of the full RTL
      - 2 to 5
@@ -26,6 +33,9 @@ standard cells at the scan flops' size, macros aside.
      - 12,757 at 4 lanes
      -
      - -120 (estimate)
+     -
+     -
+     -
      -
      - `trial_synthesis.rst`
    * - Synthesis after the lane and engine updates
@@ -36,6 +46,9 @@ standard cells at the scan flops' size, macros aside.
      -
      - 0 to +3 (estimate)
      -
+     -
+     -
+     -
      - `trial_synthesis.rst`
    * - Placement without setup repair
      - 4
@@ -45,6 +58,9 @@ standard cells at the scan flops' size, macros aside.
      - 61.5%
      - -185.5
      - -40,859
+     - 
+     - 
+     - 
      - `placement.rst`
    * - Placement with setup repair
      - 4
@@ -54,6 +70,9 @@ standard cells at the scan flops' size, macros aside.
      - 61.5%
      - +44.3
      - 0
+     - 
+     - 
+     - 
      - `placement.rst`
    * - Placement with setup repair
      - 5
@@ -63,4 +82,67 @@ standard cells at the scan flops' size, macros aside.
      - 61.4%
      - +23.4
      - 0
+     - 
+     - 
+     - 
      - `placement.rst`
+   * - First clock tree
+     - 5
+     - clock tree
+     -
+     -
+     - 62.2%
+     - -7.3
+     - -25.3
+     - -306.1 (scan_shift)
+     -
+     -
+     - `clock_tree.rst`
+   * - ``scan_clk`` in the tree builder
+     - 5
+     - global route
+     -
+     - 35,500 with macros
+     -
+     - +8.2
+     - 0
+     - +10.1
+     - 0
+     -
+     - `clock_tree.rst`
+   * - First detailed route
+     - 5
+     - detailed route
+     -
+     -
+     - 63%
+     - +11.4 (wires not read)
+     - 0
+     - not read
+     -
+     - 12
+     - `routing.rst`
+   * - Macro stack gap, routed hold repair
+     - 5
+     - final, GDS
+     -
+     - 35,824 with macros
+     - 63%
+     - +2.2
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - `routing.rst`
+   * - After the last RTL updates, to sign-off
+     - 5
+     - final, GDS
+     -
+     - 36,012 with macros
+     - 63%
+     - +5.9
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - `routing.rst`

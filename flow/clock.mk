@@ -1,0 +1,14 @@
+# Clock tree and repair settings
+
+# SLVT buffers whose rise and fall delays differ by under 1 ps at SS, since
+# the narrowest core clock pulse has 4.6 ps of margin
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_SL -max_skew 30 -max_slew 60 -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MODE_SDC ?= $(SDC_FILE)
+
+# Hold margin for the difference between estimated and extracted wires and
+# between one session of two corners and sign-off's one corner at a time
+export HOLD_SLACK_MARGIN = 10
