@@ -127,3 +127,9 @@ reason = "scan flops are swapped in and stitched by location during layout"
 scheme = "reset"
 from = ["u_core_reset_sync.stage2*"]
 reason = "the core's own synchronized reset, which releases the fill and ring copies of the core reset only after the core has left reset"
+
+# Chip-level supply connections on the M9 straps, 43.2 um apart on each rail
+# and staggered by 21.6 um between VDD and VSS; none over the keep-out
+[power]
+sources.VDD = [["M9", 28.96, 64.8], ["M9", 28.96, 108.0], ["M9", 28.96, 151.2], ["M9", 28.96, 194.4], ["M9", 72.16, 21.6], ["M9", 72.16, 64.8], ["M9", 72.16, 108.0], ["M9", 72.16, 151.2], ["M9", 72.16, 194.4], ["M9", 115.36, 21.6], ["M9", 115.36, 64.8], ["M9", 115.36, 108.0], ["M9", 115.36, 151.2], ["M9", 115.36, 194.4], ["M9", 158.56, 21.6], ["M9", 158.56, 64.8], ["M9", 158.56, 108.0], ["M9", 158.56, 151.2], ["M9", 158.56, 194.4], ["M9", 201.76, 21.6], ["M9", 201.76, 64.8], ["M9", 201.76, 108.0], ["M9", 201.76, 151.2], ["M9", 201.76, 194.4], ["M9", 244.96, 21.6], ["M9", 244.96, 64.8], ["M9", 244.96, 108.0], ["M9", 244.96, 151.2], ["M9", 244.96, 194.4]]
+sources.VSS = [["M9", 47.36, 43.2], ["M9", 47.36, 86.4], ["M9", 47.36, 129.6], ["M9", 47.36, 172.8], ["M9", 47.36, 216.0], ["M9", 90.56, 43.2], ["M9", 90.56, 86.4], ["M9", 90.56, 129.6], ["M9", 90.56, 172.8], ["M9", 90.56, 216.0], ["M9", 133.76, 43.2], ["M9", 133.76, 86.4], ["M9", 133.76, 129.6], ["M9", 133.76, 172.8], ["M9", 133.76, 216.0], ["M9", 176.96, 43.2], ["M9", 176.96, 86.4], ["M9", 176.96, 129.6], ["M9", 176.96, 172.8], ["M9", 176.96, 216.0], ["M9", 220.16, 43.2], ["M9", 220.16, 86.4], ["M9", 220.16, 129.6], ["M9", 220.16, 172.8], ["M9", 220.16, 216.0]]
