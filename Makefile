@@ -100,10 +100,18 @@ check-cases:
 	  echo "check_layout rejected the bad layout, as it must"; \
 	fi
 
-# Continuous integration: the flow through detailed routing with its
-# checks, the early sign-off on the placed layout, and the floorplan checks
-.PHONY: ci-flow ci-early ci-floorplan
+# Continuous integration: the sign-off command's function checks, the flow
+# through detailed routing with its checks and the equivalence proof, the
+# early sign-off on the placed layout, and the floorplan checks
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-flow ci-early ci-floorplan
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES)
+
 ci-flow: check-route
+	$(MAKE) $(BUILD)/final.def
+	$(MAKE) equivalence
 
 ci-early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(BUILD)/signoff-early
