@@ -482,12 +482,13 @@ A lane counts as empty in a cycle only if no word arrives there in that
 cycle. A lane may therefore trail another enabled lane by up to 29 words, and
 at 30 it is disabled as late. Words that wait for expected and mask words
 do not add to the skew, because the stimulus is at most 16 payload words
-ahead of them, so a leading lane holds at most the larger of the two. The
-overflow cause therefore needs a device that sends more words than it is
-owed before its sequence check can see it, for example one that repeats a
-packet while its lane leads by 14 words or more. ``ERROR.EXP_WAIT`` is set
-when a lane fills while the release waits for expected and mask words, which
-likewise needs such a device.
+ahead of them, so a leading lane holds at most the larger of the two. A
+device returns at most one word per cycle, and one that sends a word it is
+not owed is disabled as stray, so with the rules above no lane can fill
+while the release waits. The overflow cause and ``ERROR.EXP_WAIT`` (set when
+a lane fills while the release waits for expected and mask words) are kept
+as guards, so that a fault that the other rules miss is flagged and never
+overwrites a stored word. Neither is expected in operation.
 
 Full throughput holds for round trips of up to 64 core cycles. Longer round
 trips work at a lower rate, because the expected and mask halves are freed

@@ -13,10 +13,44 @@ module pectolite_sde_tb;
   sde_tb_if  bus ();
   sde_tb_env env;
 
-  // Hold the scan inputs in the module, since the simulator failed to start core_clk_out when the environment drove them
-  logic        scan_mode = 1'b0;
-  logic        scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
+  // DUT inputs
+  logic                core_clk_sel;
+  logic                core_rst_n;
+  logic                fill_rst_n;
+  logic                ring_rst_n;
+  logic [255:0]        fill_tdata;
+  logic [1:0]          fill_tuser;
+  logic                fill_tlast;
+  logic                fill_tvalid;
+  logic [64*SITES-1:0] site_rx_data;
+  logic [SITES-1:0]    site_rx_valid;
+  logic [SITES-1:0]    site_rx_last;
+  logic [7:0]          ring_in_data;
+  logic                ring_in_valid;
+  logic                scan_mode = 1'b0;
+  logic                scan_en = 1'b0;
+  logic [15:0]         scan_in = '0;
+
+  // Copy the environment's drives onto the DUT inputs here. With line coverage on, the simulator did not
+  // re-evaluate logic fed by a variable written through the virtual interface, and core_clk_out never started.
+  always begin : input_copy
+    core_clk_sel = bus.core_clk_sel;
+    core_rst_n = bus.core_rst_n;
+    fill_rst_n = bus.fill_rst_n;
+    ring_rst_n = bus.ring_rst_n;
+    fill_tdata = bus.fill_tdata;
+    fill_tuser = bus.fill_tuser;
+    fill_tlast = bus.fill_tlast;
+    fill_tvalid = bus.fill_tvalid;
+    site_rx_data = bus.site_rx_data;
+    site_rx_valid = bus.site_rx_valid;
+    site_rx_last = bus.site_rx_last;
+    ring_in_data = bus.ring_in_data;
+    ring_in_valid = bus.ring_in_valid;
+    @(bus.core_clk_sel or bus.core_rst_n or bus.fill_rst_n or bus.ring_rst_n or bus.fill_tdata or bus.fill_tuser
+      or bus.fill_tlast or bus.fill_tvalid or bus.site_rx_data or bus.site_rx_valid or bus.site_rx_last
+      or bus.ring_in_data or bus.ring_in_valid);
+  end
 
   pectolite_sde dut (
       .pll_a_clk      (bus.pll_a_clk),
@@ -25,24 +59,24 @@ module pectolite_sde_tb;
       .ring_clk       (bus.ring_clk),
       .scan_clk       (bus.scan_clk),
       .core_clk_out   (bus.core_clk_out),
-      .core_clk_sel   (bus.core_clk_sel),
-      .core_rst_n     (bus.core_rst_n),
-      .fill_rst_n     (bus.fill_rst_n),
-      .ring_rst_n     (bus.ring_rst_n),
-      .fill_tdata     (bus.fill_tdata),
-      .fill_tuser     (bus.fill_tuser),
-      .fill_tlast     (bus.fill_tlast),
-      .fill_tvalid    (bus.fill_tvalid),
+      .core_clk_sel   (core_clk_sel),
+      .core_rst_n     (core_rst_n),
+      .fill_rst_n     (fill_rst_n),
+      .ring_rst_n     (ring_rst_n),
+      .fill_tdata     (fill_tdata),
+      .fill_tuser     (fill_tuser),
+      .fill_tlast     (fill_tlast),
+      .fill_tvalid    (fill_tvalid),
       .fill_tready    (bus.fill_tready),
       .site_tx_data   (bus.site_tx_data),
       .site_tx_valid  (bus.site_tx_valid),
       .site_tx_last   (bus.site_tx_last),
-      .site_rx_data   (bus.site_rx_data),
-      .site_rx_valid  (bus.site_rx_valid),
-      .site_rx_last   (bus.site_rx_last),
+      .site_rx_data   (site_rx_data),
+      .site_rx_valid  (site_rx_valid),
+      .site_rx_last   (site_rx_last),
       .site_fail      (bus.site_fail),
-      .ring_in_data   (bus.ring_in_data),
-      .ring_in_valid  (bus.ring_in_valid),
+      .ring_in_data   (ring_in_data),
+      .ring_in_valid  (ring_in_valid),
       .ring_out_data  (bus.ring_out_data),
       .ring_out_valid (bus.ring_out_valid),
       .scan_mode      (scan_mode),

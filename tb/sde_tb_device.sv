@@ -21,9 +21,13 @@ package sde_tb_pkg;
     bit    repeat_packet [int];
     int    trailer_pause [int];
 
+    // Number trailers by the trailer flags sent in this run rather than by the stimulus
+    bit    count_flags;
+
     longint cycle;
     int    packet_number;
     int    word_in_packet;
+    int    flags_sent;
     logic [31:0] crc;
     word_t packet_data [$];
     bit    packet_last [$];
@@ -54,6 +58,7 @@ package sde_tb_pkg;
       extra_last.delete();
       repeat_packet.delete();
       trailer_pause.delete();
+      count_flags = 0;
       dead = 0;
       extra_delay = 0;
     endfunction
@@ -63,6 +68,7 @@ package sde_tb_pkg;
       /* verilator no_inline_task */
       packet_number = 0;
       word_in_packet = 0;
+      flags_sent = 0;
       crc = CRC_INIT;
       packet_data.delete();
       packet_last.delete();
@@ -98,6 +104,7 @@ package sde_tb_pkg;
       /* verilator no_inline_task */
       packet_number = 0;
       word_in_packet = 0;
+      flags_sent = 0;
       crc = CRC_INIT;
       packet_data.delete();
       packet_last.delete();
@@ -126,7 +133,7 @@ package sde_tb_pkg;
           crc = crc32_word(crc, response);
           word_in_packet++;
         end else begin
-          sequence_number = tx_data[31:0];
+          sequence_number = count_flags ? 32'(flags_sent) : tx_data[31:0];
           if (bad_sequence.exists(packet_number)) begin
             sequence_number += 32'd5;
           end
@@ -135,12 +142,14 @@ package sde_tb_pkg;
           if (trailer_pause.exists(packet_number)) due += trailer_pause[packet_number];
         end
         schedule(due, response, last);
+        if (last) flags_sent++;
         packet_data.push_back(response);
         packet_last.push_back(last);
         if (tx_last) begin
           if (repeat_packet.exists(packet_number)) begin
             foreach (packet_data[i]) begin
               schedule(due, packet_data[i], packet_last[i]);
+              if (packet_last[i]) flags_sent++;
             end
           end
           packet_data.delete();

@@ -679,8 +679,8 @@ package sde_tb_env_pkg;
       int         flagged;
       bit         stopped;
       log_entry_t entry;
-      predicted[s].delete();
-      predicted_trailer[s].delete();
+      log_entry_t entries [$];
+      bit         trailers [$];
       flagged = 0;
       stopped = 1'b0;
       for (int n = 0; n < plan.packet_count && !stopped; n++) begin
@@ -707,30 +707,37 @@ package sde_tb_env_pkg;
               entry.word_index = 4'(w);
               entry.slot = 6'(plan.payload_slot[k]);
               entry.error_type = extra ? ERROR_FRAMING : ERROR_COMPARE;
-              predicted[s].push_back(entry);
-              predicted_trailer[s].push_back(1'b0);
+              entries.push_back(entry);
+              trailers.push_back(1'b0);
             end
           end
         end
         if (stopped) break;
 
-        // Trailer
-        sequence_number = n + (device[s].bad_sequence.exists(n) ? 5 : 0);
+        // Trailer, checked against the flag count at the FIFO input and against the trailer count at release
+        sequence_number = (device[s].count_flags ? flagged : n) + (device[s].bad_sequence.exists(n) ? 5 : 0);
         if (!device[s].missing_last.exists(n)) begin
           if (sequence_number != 32'(flagged)) break;
           flagged++;
         end
-        if (device[s].bad_crc.exists(n) || device[s].missing_last.exists(n)) begin
+        if (device[s].missing_last.exists(n) || sequence_number != 32'(n) || device[s].bad_crc.exists(n)) begin
           entry.fail_bits = '0;
           entry.sequence_number = n;
           entry.word_index = 4'(words);
           entry.slot = '0;
-          entry.error_type = device[s].missing_last.exists(n) ? ERROR_FRAMING : ERROR_CRC;
-          predicted[s].push_back(entry);
-          predicted_trailer[s].push_back(1'b1);
+          if (device[s].missing_last.exists(n)) entry.error_type = ERROR_FRAMING;
+          else if (sequence_number != 32'(n)) entry.error_type = ERROR_SEQUENCE;
+          else entry.error_type = ERROR_CRC;
+          entries.push_back(entry);
+          trailers.push_back(1'b1);
         end
         if (device[s].repeat_packet.exists(n)) break;
       end
+
+      // Store the lane's entries once, since two push_back calls on one element of the queue array in this
+      // function lost the earlier entry in the simulator
+      predicted[s] = entries;
+      predicted_trailer[s] = trailers;
     endfunction
 
     // Start a run of the planned sets
@@ -1653,6 +1660,7 @@ package sde_tb_env_pkg;
 
     task test_packet_errors();
       logic [31:0] value;
+      word_t       response;
       random_tables(0);
       load_tables(0, 63);
       for (int s = 0; s < SITES; s++) begin
@@ -1714,6 +1722,25 @@ package sde_tb_env_pkg;
       note("extra and missing trailer flags");
       wait_idle(20000.0, "trailer flags");
       check_run("trailer flags", lane_cause(2, CAUSE_SEQUENCE) | lane_cause(4, CAUSE_SEQUENCE), '1, 32'h0, '1, 2);
+
+      // Devices that number their trailers by the flags they sent pass the check at the FIFO input after an
+      // extra or a missing flag, and every later trailer is logged as a sequence error. Lane 1 gets an extra
+      // flag on a payload word whose low bits carry the right count, lane 3 drops the flag of trailer 1.
+      for (int s = 0; s < SITES; s++) device[s].clear_faults();
+      configure(0, 63, 1, 1, ALL_LANES, 256);
+      plan_sets(1);
+      device[1].count_flags = 1'b1;
+      device[1].extra_last[16 * 2 + 6] = 1'b1;
+      response = device_response(plan.payload[15 * 2 + 6]);
+      device[1].flip_bits[16 * 2 + 6] = {32'h0, response[31:0] ^ 32'd2};
+      device[3].count_flags = 1'b1;
+      device[3].missing_last[1] = 1'b1;
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      queue_set(0, ORDER_INTERLEAVE);
+      note("trailers numbered by their flags");
+      wait_idle(20000.0, "trailers numbered by flags");
+      check_run("trailers numbered by flags", 32'h0, '1, 32'h0, '1, 4);
 
       // Full fail log, and log reads while the lane writes
       for (int s = 0; s < SITES; s++) device[s].clear_faults();
