@@ -157,6 +157,12 @@ module sde_engine (
       .resp_valid_mask (resp_sched_valid_mask)
   );
 
+  // Tables are written only while no run reads them
+  a_no_stim_clash : assert property (@(posedge clk) disable iff (!rst_n)
+      !(token_payload[0] && sched_wr_en && !sched_wr_table));
+  a_no_resp_clash : assert property (@(posedge clk) disable iff (!rst_n)
+      !(resp_sched_rd_en && sched_wr_en && sched_wr_table));
+
   // Stimulus buffers and prefetch
   logic        prefetch_on;
   logic        prefetch_tail;

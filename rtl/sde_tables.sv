@@ -115,8 +115,4 @@ module sde_tables
   assign resp_settings = {resp_slot[SLOT_STAGE6_LSB+:160], resp_slot[SLOT_STAGE0_LSB+:192]};
   assign resp_valid_mask = resp_slot[SLOT_VALID_LSB+:64];
 
-  // Tables are written only while no run reads them
-  a_no_stim_clash : assert property (@(posedge clk) !(stim_rd_en && sched_wr_en && !sched_wr_table));
-  a_no_resp_clash : assert property (@(posedge clk) !(resp_rd_en && sched_wr_en && sched_wr_table));
-
 endmodule

@@ -1052,6 +1052,7 @@ package sde_tb_env_pkg;
       int toggles [2];
       int short_pulses;
       bit toggling;
+      realtime select_changed;
       random_tables(0);
       load_tables(0, 63);
       for (int s = 0; s < SITES; s++) begin
@@ -1066,6 +1067,7 @@ package sde_tb_env_pkg;
       max_low_limit = 30.0;
       toggles = '{0, 0};
       short_pulses = 0;
+      select_changed = $realtime;
       toggling = 1'b1;
       fork
         begin
@@ -1079,24 +1081,19 @@ package sde_tb_env_pkg;
             end
             toggles[vif.core_clk_sel]++;
             vif.core_clk_sel = ~vif.core_clk_sel;
+            select_changed = $realtime;
             if ((toggles[0] + toggles[1]) % 100 == 0) note($sformatf("%0d select changes", toggles[0] + toggles[1]));
           end
           toggling = 1'b0;
         end
         begin
           realtime last_rise;
-          realtime stable_since;
-          bit      last_select;
           last_rise = 0.0;
-          stable_since = 0.0;
-          last_select = vif.core_clk_sel;
           while (toggling) begin
             @(posedge vif.core_clk_out);
-            if (vif.core_clk_sel != last_select) begin
-              last_select = vif.core_clk_sel;
-              stable_since = $realtime;
-            end
-            if ($realtime - stable_since > 40.0 && last_rise > stable_since + 20.0) begin
+            // Time the settling from the last select edge, because a select pulse
+            // shorter than a clock period can still be synchronized
+            if ($realtime - select_changed > 40.0 && last_rise > select_changed + 20.0) begin
               real period;
               period = vif.core_clk_sel ? PLL_B_PERIOD : period_a;
               if ($realtime - last_rise > period + 0.003 || $realtime - last_rise < period - 0.003) begin
