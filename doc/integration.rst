@@ -10,16 +10,19 @@ pin edges in Pectolite-SDE specification, section Floorplan.
 Placement
 ---------
 
-The core is planned at about 248 x 206 um with four site lanes, inside a die
-that adds 2.16 um on each side for the pins. The trial synthesis sets the
-final outline, which is fixed at RTL freeze. The 40 x 40 um square at the
-southwest corner of the core is the keep-out of the channel PLL. The block
-puts no rows, cells, macros, wires or power straps in it. Site ports are on
-the west edge, the fill stream on the north edge, and the ring, scan, reset
-and select pins on the east edge. The clock pins and ``core_clk_out`` are on
-the south edge next to the keep-out, so that the PLL outputs reach them
-directly. The block routes its signals on M2 to M7 and its supply mesh on M8
-and M9.
+The block has five site lanes. Its core is 261.85 x 218.16 um, inside a die of
+266.17 x 222.48 um that adds 2.16 um on each side for the pins. This is the
+outline of the trial synthesis, fixed at RTL freeze, and its derivation is
+given in Pectolite-SDE specification, section Floorplan. Take the outline that
+you place from the LEF view, because the layout derives it from the netlist
+and a later netlist can round to one row or a few sites more. The 40 x 40 um
+square at the southwest corner of the core is the keep-out of the channel
+PLL. The block puts no rows, cells, macros, wires or power straps in it.
+Site ports are on the west edge, the fill stream on the north edge, and the
+ring, scan, reset and select pins on the east edge. The clock pins and
+``core_clk_out`` are on the south edge next to the keep-out, so that the PLL
+outputs reach them directly. The block routes its signals on M2 to M7, and its supply grid uses
+M1, M2 and M5 to M9.
 
 Forwarded core clock
 --------------------
@@ -48,8 +51,10 @@ their pins.
 .. note::
 
    Open item. These figures come from the timing of the final routed
-   database and have not been measured yet. They will be listed here, for
-   F-high and F-low, once the layout is routed.
+   database. The layout is routed, but they have not been read from it yet.
+   The first whole sign-off run gives only the clocks check's summary
+   (latency 365 ps, port skew 44 ps), which does not separate the figures
+   above. They will be listed here for F-high and F-low.
 
 Port budgets
 ------------
@@ -85,17 +90,46 @@ stay within 3% of the supply on each rail. The analysis assumes 2.5 mW for
 each SRAM macro, an estimate because the macro models are typical only, and
 takes the logic's activity from the workload simulation.
 
-The analysis feeds the mesh only from chip-level connection points on M9 at a
-fixed pitch, not along each strap, because that is how the chip will supply
-it. This feed pitch is an assumption of the block and must be confirmed by the
-chip's bump plan. The chip's drop from the bumps to those points adds to
-the block's, so the chip budgets it separately.
+The analysis feeds the mesh only from chip-level connection points on the M9
+straps, not along each strap, because that is how the chip will supply it.
+The points are on every other M9 strap of each net, 43.2 um apart along the
+strap, and the ``VSS`` points are staggered from the ``VDD`` points by 21.6
+um along the straps. None is over the keep-out. Positions are in um from the
+die origin, and ``j`` and ``k`` count from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - x (strap centre)
+     - y
+     - Points
+   * - ``VDD``
+     - 28.96
+     - 64.8 + 43.2 j, up to 194.4
+     - 4
+   * - ``VDD``
+     - 72.16 + 43.2 k, up to 244.96
+     - 21.6 + 43.2 j, up to 194.4
+     - 25
+   * - ``VSS``
+     - 47.36 + 43.2 k, up to 220.16
+     - 43.2 + 43.2 j, up to 216.0
+     - 25
+
+The same points are set as the supply sources of the sign-off configuration.
+You must feed the block at these points, and the chip's bump plan must
+confirm them. The chip's drop from the bumps to those points adds to the
+block's, so the chip budgets it separately.
 
 .. note::
 
-   Open item. The feed pitch of the chip-level connection points has not been
-   fixed yet. Until it is fixed here, and confirmed by the chip's bump plan,
-   the block's IR-drop result is not final.
+   Open item. No run record judges the block's static IR drop yet. In the
+   first whole sign-off run the power and IR checks ended in an error,
+   because the workload simulation failed on the final netlist and produced
+   no activity. That run also had no feed points set, so it would have fed
+   the grid over every M9 strap. The result with the points above is still
+   to come.
 
 Resets and clock select
 -----------------------

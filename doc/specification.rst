@@ -216,7 +216,9 @@ expected read, and let the fill stay ahead of the stimulus cursor across the
 pointer synchronizers. This is why the engine supports a round trip of up to
 64 core cycles from ``site_tx_data`` back to ``site_rx_data``. A longer round
 trip, or a fill that sends one type well ahead of the others, can stall the
-stimulus cursor. That lowers the throughput but loses no word.
+stimulus cursor, and expected and mask words that fall behind hold the
+sequencer through the stimulus throttle described below. That lowers the
+throughput but loses no word.
 
 Schedule tables
 ~~~~~~~~~~~~~~~
@@ -233,17 +235,43 @@ run is active and no enabled lane is owed a word. A schedule beat that the
 dispatcher reaches at any other time is dropped and sets
 ``ERROR.SCHED_DROP``.
 
+Set sizing and stimulus throttle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules for the length of a set and for how far the stimulus may run ahead
+of the expected and mask words are given in Pectolite-SDE interface, sections
+Fill stream and Sequencer and stimulus. This section describes how they are
+built.
+
+When a run starts, the sequencer sizes the set before it issues the first
+slot. It reads the advances of the slot range from a flop copy of the
+stimulus table's advance fields, which the schedule beats write alongside the
+table, and adds each one a cycle after the read to keep the lookup off the
+adder path. The sum of one pass is then multiplied by ``LOOPS`` in nine
+shift-and-add steps. The result gives the set's slot count, which the
+response buffers use to count and cap the set's expected and mask words, and
+its stimulus word count, at which the stimulus buffers end the set's read. The fill's write count plays
+no part, so the padding of a set's last stimulus beat is never read.
+
+The response buffers turn the expected and mask words written so far into an
+issue limit for the run. Each half counts the lesser of its expected and mask
+words, capped at the set's slot count, and the limit is the run index of the
+first word not yet written plus 15. The sequencer counts its issued payload
+words and holds the next slot when the count would pass the limit. The limit
+passes three register stages on its way, so it only lags the writes and never
+lets a slot through early.
+
 Stimulus pipeline
 ~~~~~~~~~~~~~~~~~
 
 The sequencer steps a slot counter over the programmed slot range, with loop
-counts, and moves through pattern sets. Cycles are counted from slot start,
-when the slot index is in the sequencer's output register.
+counts, and moves through pattern sets. Cycles are counted from issue, the
+cycle in which the slot index is in the sequencer's output register.
 
 =======  =================================================================
 Cycle    Stage
 =======  =================================================================
-0        Slot index registered, schedule read address applied
+0        Issue. Slot index registered, schedule read address applied
 1        Stimulus table read (240 ps with the 10% derate), captured
 2        Window update. The slot's own start offset and 128-bit window are
          registered for the rotator, and in the same cycle the offset plus
@@ -259,8 +287,11 @@ Cycle    Stage
          ``site_tx_*``
 =======  =================================================================
 
-The specification allows 12 cycles from slot start to the stimulus port, so
-two cycles are spare for wire stages. The window update (7-bit add, wrap and
+A payload word is in the broadcast register 9 cycles after issue, and an
+assertion in the engine checks that for every word issued outside a reset.
+The lane's output register puts it on ``site_tx_data`` at cycle 10. The
+specification allows 12 cycles from slot start to the stimulus port, so two
+cycles are spare for wire stages. The window update (7-bit add, wrap and
 advance) must stay in one cycle. The rotator takes the registered start of the
 slot, not the updated one, so that each slot's bits come from its start.
 
@@ -275,14 +306,18 @@ are counted from release out of the alignment FIFO.
 =======  =================================================================
 Cycle    Stage
 =======  =================================================================
+0        Release. Word popped from the alignment FIFO, response fields
+         registered at the lane's entry
 1        Deframer with CRC and sequence check
 2, 3, 4  Inverse Benes network, stages 10 to 0
 5        Masked compare against expected and mask words
 6        ``site_fail`` register at the port
 =======  =================================================================
 
-The specification allows 12 cycles from release to ``site_fail``, which leaves
-six cycles spare.
+The pipeline has six stages after release, and an assertion in the lane checks
+that a released word reaches the ``site_fail`` register six cycles later
+whenever the lane stays enabled. The specification allows 12 cycles from
+release to ``site_fail``, which leaves six cycles spare.
 
 Site lanes
 ~~~~~~~~~~
@@ -294,23 +329,11 @@ lanes. A lane's peak occupancy is the number of words by which it is ahead of
 the latest enabled lane, plus 3 for the release pipeline, so the enabled
 lanes' round trips may differ by up to 29 core cycles.
 
-A lane is owed one word for each stimulus word sent in the run, less the words
-it has received. The lane rules rest on that count:
-
-- A word that arrives while the lane is owed nothing disables the lane
-  (stray).
-- A trailer whose sequence number is wrong at the FIFO input disables the
-  lane (sequence).
-- A lane that is owed words and receives none for ``TIMEOUT`` cycles is
-  disabled (timeout). ``TIMEOUT`` must exceed the round trip.
-- When a word arrives at a full FIFO, the enabled lanes that are empty and
-  owed words are disabled (late). If there is none, the full lane is disabled
-  (overflow).
-
-A pause common to all lanes disables nothing, because a lane that is owed
-nothing does not time out. Once every lane is disabled, the owed words are
-stepped through without compare, so the run still ends. The conditions and
-flags are given in Pectolite-SDE interface, section Responses.
+Each lane counts the words it is owed, one for each stimulus word sent in the
+run less the words it has received, and its idle cycles. The rules that
+disable a lane (stray, sequence, timeout, late and overflow) rest on those
+counts and on the number of words waiting unclaimed in its FIFO. They are
+given, with their flags, in Pectolite-SDE interface, section Responses.
 
 The fail log of each lane is one ``fakeram_256x128`` macro, which takes one
 128-bit entry for each failing word or bad trailer as the interface describes.
@@ -394,62 +417,81 @@ SLVT limit of 35% of cells, and LVT is unrestricted.
 Floorplan
 ---------
 
-The outline is derived from the cell and macro area at the specification's
-starting utilization of 60%, counted over the core less the keep-out, with a
-width of 1.2 times the height.
+The outline is derived from the synthesized cell area and the macro area at
+the specification's starting utilization of 60%, counted over the core less
+the keep-out, with a width of 1.2 times the height. The outline script counts
+each flop at the area of its scan twin.
 
-The 18 macros take 16,992 um2, about 17,000 um2, in four FIFO macros of 8.36 x
-28 um, six pattern buffers of 16.72 x 42 um, four schedule macros of 33.25 x
-46.8 um and four fail logs of 16.72 x 84 um. The planned cells take about
-12,700 um2. At 60% they need (12,700 + 17,000) / 0.6 = 49,500 um2. With the
-1,600 um2 PLL keep-out the core is 51,100 um2, so the height is the square
-root of 51,100 / 1.2, or 206 um, and the width is 248 um. The outline script
-rounds the core to whole rows and sites (247.86 x 206.55 um) and adds a margin
-of 2.16 um on each side for the pins. At five lanes the core grows to about
-261 x 218 um. These figures plan the floorplan only. The trial synthesis gives
-the real cell area and sets the final outline, which is fixed at RTL freeze.
+In the trial synthesis at five lanes (Trial synthesis and the lane count) the
+standard cells take 14,843 um2. The 19 macros take 18,397 um2, in four FIFO
+macros of 8.36 x 28 um, six pattern buffers of 16.72 x 42 um, four schedule
+macros of 33.25 x 46.8 um and five fail logs of 16.72 x 84 um. At 60% they
+need (14,843 + 18,397) / 0.6 = 55,400 um2. With the 1,600 um2 PLL keep-out
+the core is 57,000 um2, so the height is the square root of 57,000 / 1.2, or
+217.9 um. The script rounds the height up to whole rows and the width to whole
+sites, which gives a core of 261.85 x 218.16 um, and adds a margin of 2.16 um
+on each side for the pins. The die is therefore 266.17 x 222.48 um.
+
+The RTL is frozen at this point, with this trial outline and its die area of
+266.17 x 222.48 um. After the freeze, you change the RTL only for a reason
+taken from a report, a review finding or a failing test. Note that the script
+still derives the outline from each netlist, so a later netlist of the same
+RTL can round to one row or a few sites more, and every position below moves
+with it.
 
 The arrangement follows the data flow from west to east: lanes, fail logs,
 expected and mask buffers, response schedule, pack logic, and the stimulus
-tables and buffers. The floorplan script places the macro columns at the
-channel widths below and shares the remaining width between the lane region
-and the pack region. The table is drawn for ``SITES`` = 4 at the planned
-areas, in um from the southwest corner of the core. The x positions east of
-the lanes move with the lanes' measured cell area.
+tables and buffers. The floorplan script (``flow/plan.tcl``) places the macro
+columns at the channel widths below and gives the lane region and the pack
+region each its minimum width. The lane region needs room for the lane cells
+at 80% density around the keep-out and the fail logs, and the pack region
+needs room for the FIFO row. The width that is left is shared equally between
+the two. For the trial outline the lane region is 50.4 um wide against 40.5 um
+needed, the pack region 22.1 um, and the east margin 8.0 um.
+
+The tables below are drawn for ``SITES`` = 5 at the trial outline, in um from
+the southwest corner of the core, as ``flow/plan.tcl`` and ``flow/macros.tcl``
+compute them. The macro placer rounds each y up to a multiple of 0.048 um, and
+the table includes that. Each x range includes the 8 um pin channel on the
+west side of its macro column.
 
 =================  ==============  ==============  ==============================================
 Region             x               y               Contents
 =================  ==============  ==============  ==============================================
 PLL keep-out       0 to 40         0 to 40         Empty on every layer, power straps included
-Clock root         40 to 62.4      0 to 38.6       Clock pins, core clock mux, test clock muxes,
-                                                   ``core_clk_out`` driver
-Site lanes         0 to 62.4       40 to 206.6     One band of 41.6 um per lane, lane 0 to the
-                                                   south, port registers at the west edge
-Fail logs          62.4 to 111.9   38.6 to 206.6   Two columns, lanes 0 and 1 in the first, the
-                                                   lower lane to the south
-Expected and mask  111.9 to 136.6  38.6 to 206.6   ``u_exp0``, ``u_mask0``, ``u_exp1``,
+Clock root         41 to 53        lowest rows     Core clock mux legs and OR3, test clock
+                                                   muxes, ``core_clk_out`` driver
+Site lanes         0 to 50.4       0 to 218.2      Lane logic and port registers, around the
+                                                   keep-out and the clock root
+Fail logs          50.4 to 124.5   49.1 to 218.2   Three columns, lanes 0 and 1 in the first,
+                                                   2 and 3 in the second, the lower lane to the
+                                                   south, lane 4 alone at the top of the third.
+                                                   Lane logic fills the space below them
+Expected and mask  124.5 to 149.3  46.9 to 218.2   ``u_exp0``, ``u_mask0``, ``u_exp1``,
                                                    ``u_mask1`` from south to north
-Response schedule  136.6 to 177.8  56.5 to 150.1   ``u_rsched0``, ``u_rsched1`` at mid height,
+Response schedule  149.3 to 190.5  61.8 to 156.4   ``u_rsched0``, ``u_rsched1`` at mid height,
                                                    central response registers
-Fill ingress       136.6 to 198.0  178.6 to 206.6  ``u_fifo0`` to ``u_fifo3`` under the fill pins
-Pack region        177.8 to 206.6  0 to 178.6      Pack path, sequencer, dispatcher
-Stimulus column    206.6 to 239.9  0 to 177.6      ``u_tsched0``, ``u_tsched1``, ``u_stim0``,
+Fill ingress       149.3 to 210.7  182.2 to 218.2  ``u_fifo0`` to ``u_fifo3`` under the fill
+                                                   pins, with an 8 um channel round the row
+Pack region        190.5 to 212.6  0 to 182.2      Pack path, sequencer, dispatcher
+Stimulus column    212.6 to 253.8  0 to 180.9      ``u_tsched0``, ``u_tsched1``, ``u_stim0``,
                                                    ``u_stim1`` from south to north
-East margin        239.9 to 247.9  0 to 206.6      Pin channel, configuration near the east pins
+East margin        253.8 to 261.8  0 to 218.2      Pin channel, configuration near the east pins
 =================  ==============  ==============  ==============================================
 
 ======================================  ===========  ==============================================
 Macros                                  Orientation  Lower left (um)
 ======================================  ===========  ==============================================
-Fail logs of lanes 0 and 1              R0           (70.4, 38.6), (70.4, 122.6)
-Fail logs of lanes 2 and 3              R0           (95.1, 38.6), (95.1, 122.6)
-``u_exp0``, ``u_mask0``                 R0           (119.9, 38.6), (119.9, 80.6)
-``u_exp1``, ``u_mask1``                 R0           (119.9, 122.6), (119.9, 164.6)
-``u_rsched0``, ``u_rsched1``            R0           (144.6, 56.5), (144.6, 103.3)
-``u_fifo0``, ``u_fifo1``                R0, MY       (144.6, 178.6), (152.9, 178.6)
-``u_fifo2``, ``u_fifo3``                R0, MY       (173.3, 178.6), (181.7, 178.6)
-``u_tsched0``, ``u_tsched1``            R0           (206.6, 0), (206.6, 46.8)
-``u_stim0``, ``u_stim1``                R0           (206.6, 93.6), (206.6, 135.6)
+Fail logs of lanes 0 and 1              R0           (58.4, 49.1), (58.4, 134.2)
+Fail logs of lanes 2 and 3              R0           (83.1, 49.1), (83.1, 134.2)
+Fail log of lane 4                      R0           (107.8, 134.2)
+``u_exp0``, ``u_mask0``                 R0           (132.5, 46.9), (132.5, 90.0)
+``u_exp1``, ``u_mask1``                 R0           (132.5, 133.1), (132.5, 176.2)
+``u_rsched0``, ``u_rsched1``            R0           (157.3, 61.8), (157.3, 109.6)
+``u_fifo0``, ``u_fifo1``                R0, MY       (157.3, 190.2), (165.6, 190.2)
+``u_fifo2``, ``u_fifo3``                R0, MY       (186.0, 190.2), (194.3, 190.2)
+``u_tsched0``, ``u_tsched1``            R0           (220.6, 0), (220.6, 47.9)
+``u_stim0``, ``u_stim1``                R0           (220.6, 95.8), (220.6, 138.9)
 ======================================  ===========  ==============================================
 
 All macros face their pins west except the FIFO pairs, which stand back to
@@ -459,9 +501,11 @@ sits beside its lane, one register stage away. The SRAM macros have all
 their pins on one edge on M4, so they are placed R0 (pins west) or MY (pins
 east) and not rotated. Each pin edge faces a channel of at least 8 um, two
 facing pin edges share at least 12 um, and back-to-back pairs share none.
-Soft blockages keep global placement out of the pin channels, so that the hold
-and repair buffers find room beside the macro pins. Buses cross the macros on
-M5 to M7, which the macros leave free.
+Stacked macros keep a gap of four rows (1.08 um), because the router cannot
+reach the top pin of a macro's pin edge when the next macro's obstruction
+sits right above it. Soft blockages keep global placement out of the pin
+channels, so that the hold and repair buffers find room beside the macro
+pins. Buses cross the macros on M5 to M7, which the macros leave free.
 
 The floorplan script finds macros and wrappers by name pattern, derives every
 position from the core size and ``SITES``, and stops when a region or channel
@@ -469,49 +513,137 @@ comes out short. At five lanes the fail logs take three columns, the third
 holding the fifth fail log alone, because three stacked fail logs (252 um)
 exceed the height.
 
-Site ports are placed on the west edge in one band per lane above the
-keep-out. The fill stream pins are on the north edge over the FIFO row, and
+Site ports are placed on the west edge above the keep-out, in one band per
+lane of (218.16 - 40) / 5 = 35.6 um, lane 0 lowest. The fill stream pins are
+on the north edge over the FIFO row and its channels (x 149.3 to 210.7), and
 the ring, scan, reset and select pins on the east edge within 30 um of its
-middle. The clock pins and ``core_clk_out`` are on the south edge just east of
-the keep-out. Pins use M4 on the west and east edges and M5 on the north and
-south edges. Signals are routed on M2 to M7.
+middle. The clock pins and ``core_clk_out`` are on the south edge, in 12 um
+starting 2 um east of the keep-out. Pins use M4 on the west and east edges
+and M5 on the north and south edges. Signals are routed on M2 to M7.
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails along the rows, M5 and M6 straps at a 5.4 um
-pitch over the whole core, and an M8 and M9 mesh at a 21.6 um pitch. Sparse M7
-straps join M6 to M8, since both run horizontally. The block's supply pins
-are on M9. Each macro's
-M4 supply pins are joined to the M5 straps above it. The keep-out holds no
-straps on any layer.
+The grid as built by ``flow/pdn.tcl`` has these layers. Widths and pitches
+are in um, and the pitch is that of the straps of one net.
+
+=====  ========================  =====  =====  ==============================
+Layer  Direction                 Width  Pitch  Extent
+=====  ========================  =====  =====  ==============================
+M1     Rails along the rows      0.018  row    Every row
+M2     Rails along the rows      0.018  row    Every row
+M5     Vertical straps           0.12   5.4    Whole core
+M6     Horizontal straps         0.288  5.4    Whole core
+M7     Vertical straps           0.544  21.6   Whole core
+M8     Horizontal mesh           1.6    21.6   Whole core
+M9     Vertical mesh             1.6    21.6   Whole core, the supply pins
+=====  ========================  =====  =====  ==============================
+
+M6 and M8 both run horizontally, so they cannot be joined without straps on
+M7. The M7 straps are kept to the mesh pitch, because M7 is the top signal
+layer and carries the buses that cross the macros. The via arrays from M6 to
+M7 and from M8 to M9 use a cut pitch of 0.078 and 0.114 um, because the
+default arrays break the cut spacing rules there. Each macro's M4 supply pins
+are joined to the M5 straps over it, inside a halo of 1.08 um. The keep-out
+holds no straps on any layer, because it is obstructed on every routing
+layer and its rows are cut away. The M9 straps west of the keep-out's east
+edge start above it.
 
 Static IR drop must stay within 3% of the supply on each rail. The analysis
 assumes 2.5 mW for each macro and takes the logic's activity from the workload
-run. The grid is fed from chip-level connection points on M9 at a stated
-pitch, not over each strap. That pitch is an assumption of the block that the
-chip's bump plan must confirm, and its value and status are kept in
-Pectolite-SDE integration notes, section Supplies. The chip's drop to
-those points adds to the block's and is budgeted by the chip.
+run. The grid is fed at chip-level connection points on the M9 straps, not
+along each strap. There are 29 points on ``VDD`` and 25 on ``VSS``, on every
+other M9 strap of each net and 43.2 um apart along it, with the ``VSS``
+points 21.6 um along the straps from the ``VDD`` points. They are listed in
+the sign-off configuration and in Pectolite-SDE integration notes, section
+Supplies, together with their status. The chip's drop to those points adds to
+the block's and is budgeted by the chip.
 
 Clock tree
 ----------
 
-The clock root is placed beside the keep-out at the southwest corner. From
-there a trunk on M6 and M7, with double-width, double-spaced wires, runs to
-the centroid of the sinks, and an H-tree spreads from that point to leaf
-clusters. The SRAM clock pins join the register tree, so that macros and flops
-are balanced against each other. The same tree serves both rate modes, which
-differ only in the mux leg. The targets are the 60 ps skew and the 380 ps
-insertion budget above, at SS in both rate modes, and the insertion script
-measures them on the placed design and after clock tree synthesis.
+The clock root is placed in the lowest rows just east of the keep-out, under
+the clock pins. It holds the mux legs and OR3, the test clock muxes, their
+mode inverters and the ``core_clk_out`` driver, which stay fixed through
+global placement and are then legalized where they stand. Repair does not
+resize them, because they are chosen for balanced rise and fall.
+
+The tree builder takes the register tree from there with SLVT buffers whose
+rise and fall delays differ by under 1 ps in the SS tables (``BUFx4``,
+``BUFx6f``, ``BUFx10``, ``BUFx12``, and ``BUFx12f`` at the root). It aims at a
+skew of 30 ps and a slew of 60 ps at SS, with clock wires estimated on M5.
+The same tree serves both rate modes, which differ only in the mux leg.
+
+``scan_clk`` is given to the tree builder as a clock as well, so that the
+scan-only branches into the test clock muxes are balanced against the core
+tree. Without it, the clock mux's synchronizer flops took ``scan_clk`` about
+300 ps ahead of the core tree in scan shift, and every chain link from them
+into a core flop missed hold (Clock tree and hold repair).
+
+The 23 macro clock pins are disconnected while the tree is built, so that the
+builder does not give the macros a tree of their own ahead of the registers.
+Each pin is then hung on the register tree through its own ``BUFx12`` about
+2 um from the pin, fed from the input of the nearest leaf buffer. A net that
+clocks only clock gates is not taken as a leaf, because it lies a few levels
+above the registers. The macros therefore sit at the depth of the registers.
+
+After the tree the constraints are read again, so that the port budgets count
+from the mean arrival at the port registers, and setup and hold are repaired
+at the slow and the fast corner, followed by a hold repair in scan shift. The
+trunk (every clock net that feeds only tree buffers) is routed at double
+spacing and the least width. Double width was dropped, because the router
+wrote the wide wires as tapers of the least width (Routing, hold repair on the
+routed layout and hand-off).
+
 ``core_clk_out`` is driven from the clock root, and the chip balances it as
 described in Pectolite-SDE integration notes.
+
+The tree as built meets neither the skew nor the insertion target of the
+timing budget on placement estimates at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Target
+     - Run record
+   * - Register tree of ``core_clk``
+     - about 1,940 buffers, 11 to 17 stages
+     -
+     - Clock tree and hold repair
+   * - Insertion from ``pll_a_clk`` to the registers, SS, mux included
+     - 372 to 400 ps, by the tree builder
+     - 380 ps
+     - Clock tree and hold repair
+   * - Spread over all clock edges, SS, derates included
+     - about 73 ps, by the timer
+     - 60 ps
+     - Clock tree and hold repair
+   * - Low pulse of ``core_clk`` at the registers, SS
+     - 303 to 306 ps
+     - 350 ps
+     - Clock tree and hold repair
+   * - Sign-off clocks check, final layout
+     - pass, 27 of 27. Latency 365 ps, skew 65.7 ps, clock-pin slew
+       43.8 ps at TT, port skew 44 ps
+     -
+     - First whole sign-off run
+
+Falling edges reach the registers about 45 ps later than rising ones at SS,
+18 ps of it in the ICG and OR3 of the mux, which is what narrows the low
+pulse. The sign-off slack check, pulse width included, passed on the final
+layout, so the pulse figure above, read on placement estimates, is not what
+sign-off measures. The clock check script (``scripts/clock_check.tcl``)
+measures skew, insertion and pulse width for each corner and mode, and the
+run records hold no result of it on the layout that went to sign-off. The
+``pll_b`` leg (F-low) has not been recorded separately.
 
 Estimates
 ---------
 
 The SRAM models are typical only, so all figures that rest on them are
 estimates: the 240 ps derated read, the 420 ps macro read path budget, the
-macro hold delay behind the 13,000 hold buffers, and the 2.5 mW per macro in
-the IR-drop analysis.
+macro hold delay behind the 13,000 hold buffers, the 2.5 mW per macro in the
+IR-drop analysis, and every slack and clock figure of the run records that
+includes a macro pin.
