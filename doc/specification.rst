@@ -432,12 +432,13 @@ the core is 57,000 um2, so the height is the square root of 57,000 / 1.2, or
 sites, which gives a core of 261.85 x 218.16 um, and adds a margin of 2.16 um
 on each side for the pins. The die is therefore 266.17 x 222.48 um.
 
-The RTL is frozen at this point, with this trial outline and its die area of
-266.17 x 222.48 um. After the freeze, you change the RTL only for a reason
-taken from a report, a review finding or a failing test. Note that the script
-still derives the outline from each netlist, so a later netlist of the same
-RTL can round to one row or a few sites more, and every position below moves
-with it.
+The RTL is frozen at this point. Synthesis of the frozen RTL gives 14,950
+um2 of standard cells, so the outline script makes a core of 262.12 x 218.43
+um at (2.16, 2.16) and a die of 266.436 x 222.750 um (59,349 um2), one row and
+a few sites larger than the trial outline above. The region and macro tables
+below are drawn for the trial outline, and the built positions lie within
+0.3 um of them. After the freeze, you change the RTL only for a reason taken
+from a report, a review finding or a failing test.
 
 The arrangement follows the data flow from west to east: lanes, fail logs,
 expected and mask buffers, response schedule, pack logic, and the stimulus
