@@ -118,6 +118,15 @@ ci-early: $(BUILD)/placed.def
 
 ci-floorplan: check check-cases
 
+# Whole sign-off: every stage, the sign-off command and the project's own
+# checks, which run even when the sign-off command fails
+.PHONY: signoff
+signoff: all
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
 

@@ -60,7 +60,8 @@ Second whole sign-off run
 
 The second whole run (``signoff run signoff/pectolite_sde.toml -j 8
 --record``) ran on a layout rebuilt by ``make all`` from commit
-``c335c21``, at the frozen RTL, with the testbench driving the design's
+``e54a1f2`` (the later commits up to ``c335c21`` change only documents), at
+the frozen RTL, with the testbench driving the design's
 inputs from module scope and the feed points of the static IR drop set on the
 M9 straps. It took 34 minutes and wrote ``runs/signoff.csv``.
 

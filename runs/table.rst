@@ -146,3 +146,39 @@ to placement, and the design area with macros from the tree on.
      - 0
      - 0
      - `routing.rst`
+   * - Frozen RTL, second whole sign-off
+     - 5
+     - final, GDS, sign-off
+     - 72,249
+     - 36,154 with macros
+     - 63.7%
+     - +27.7 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - `signoff.rst`
+   * - Denser grid at the FIFO macros (scratch)
+     - 5
+     - final, IR drop
+     -
+     -
+     -
+     - -38.6 (func_low)
+     -
+     - +12.5
+     - 0
+     - 0
+     - `ir_drop.rst`
+   * - Balanced mux cells and a shallower tree (scratch)
+     - 5
+     - final
+     -
+     -
+     -
+     - -38.5, +16.7 with the repair reordered
+     -
+     - +12.3
+     - 0
+     - 0
+     - `clock_pulse.rst`
