@@ -107,7 +107,7 @@ check-cases:
 ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 
 ci-flow: check-route
 	$(MAKE) $(BUILD)/final.def

@@ -84,9 +84,13 @@ review of the plan.
      - serious
      - A 350 ps minimum pulse width on ``core_clk`` in the functional
        constraints, cells with balanced rise and fall in the mux and tree,
-       and the pulse width measured at every corner.
-     - Sign-off pulse width slack in F-high and F-low, the pulse-width
-       script, and ``+test=mode_switch`` on the RTL and the final netlist
+       and the pulse width measured at every corner. Not yet met as built:
+       the OR3x2 that joins the legs falls about 16 ps slower than it rises,
+       and the low pulse at the pins is 327.6 ps at SS in F-high, listed as
+       a miss with the trial fixes in the clock pulse run record.
+     - Sign-off pulse width slack in F-high and F-low, ``make clock-check``
+       at every corner, and ``+test=mode_switch`` on the RTL and
+       ``make modeswitch-netlist`` on the routed netlist
    * - R7. The floorplan table does not fit
      - At five lanes three stacked fail logs need 252 um against 218 um. At
        four lanes the columns left 4 um at pin edges, the east region could
@@ -108,9 +112,10 @@ review of the plan.
      - ``scan_clk`` is the third leg of the glitch-free mux, joined by one
        OR3. Mux and clock buffers are SLVT, the trunk is double-width on M6
        and M7, and each segment has a budget (60, 60, 150 and 80 ps, with 30
-       ps of margin).
-     - The insertion script at SS in both rate modes, on the placed design
-       and after clock tree synthesis
+       ps of margin). Not yet met as built: the trunk routes at double
+       spacing only, and insertion is 420.4 ps at SS, listed as a miss.
+     - ``make clock-check`` at SS, TT and FF in both rate modes on the
+       routed layout
    * - R9. Case analysis leaves the mux untimed in the flow
      - The timer passes no rising edge through a clock gate whose enable is
        held at 1, so the flow's tree and repair left out the mux delay that

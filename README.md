@@ -74,7 +74,7 @@ in [tools/README.rst](tools/README.rst).
 The test command is:
 
 ```
-signoff run signoff/pectolite_sde.toml --only lock,design,bench,mutants
+signoff run signoff/pectolite_sde.toml --only lock,design,bench,mutants,coverage
 ```
 
 CI (`.ci/run`) runs it, then the flow at full size through detailed routing
