@@ -36,7 +36,9 @@ Each site lane                                           1 ``fakeram_256x128``  
 
 This comes to about 72,000 cells at four lanes and 84,000 at five. Placement
 adds about 13,000 hold buffers, because each of the 2,600 macro inputs needs
-50 ps of hold delay at each corner.
+50 ps of hold delay at each corner. The routed layout holds about 23,000,
+because each repair stage pads hold to a margin of 10 ps under its own
+parasitics (runs record Routing).
 
 The trial synthesis gave fewer cells than planned, mainly because the lanes
 came out at about 10,000 cells each and the control units below their
