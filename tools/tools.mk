@@ -43,8 +43,6 @@ $(BUILD)/placed.def: $(BUILD)/flow.stamp
 	rm -rf $(FLOW_WORK) $(BUILD)/cts.rpt $(BUILD)/grt.rpt $(BUILD)/route.rpt $(BUILD)/eco.rpt \
 	  $(BUILD)/final.def $(BUILD)/final.gds
 	mkdir -p $(FLOW_RESULTS)
-	NETLIST=$(BUILD)/synth.v OUTLINE=$(FLOW_WORK)/outline.mk CORE_TARGET_UTILIZATION=$(OUTLINE_UTILIZATION) \
-	  KEEPOUT_SIZE=$(KEEPOUT_SIZE) $(LAYPNR) -exit flow/outline.tcl > $(BUILD)/outline.log 2>&1
 	cp $(BUILD)/synth.v $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc place
@@ -75,9 +73,14 @@ $(BUILD)/route.rpt: $(BUILD)/route.stamp
 	$(call report_stage,5_route.odb,$@.new,route,extract)
 	mv $@.new $@
 
-# Hold repair on the routed layout, in func_high and then in scan shift
+# Repair on the routed layout, one mode a session: hold on the shift paths
+# first, then setup and hold in func_high and in func_low, so that the
+# functional repairs see the shift repair's buffers
+ECO_STEPS := scan_shift:5_3_fillcell.odb:5_4_eco_shift.odb func_high:5_4_eco_shift.odb:5_4_eco_high.odb \
+  func_low:5_4_eco_high.odb:5_route.odb
+
 $(BUILD)/eco.rpt: $(BUILD)/eco.stamp
-	for step in func_high:5_3_fillcell.odb:5_4_eco_func.odb scan_shift:5_4_eco_func.odb:5_route.odb; do \
+	for step in $(ECO_STEPS); do \
 	  mode=$${step%%:*}; files=$${step#*:}; \
 	  ODB=$(FLOW_RESULTS)/$${files%%:*} OUT_ODB=$(FLOW_RESULTS)/$${files#*:} MODE_SDC=sdc/$$mode.sdc \
 	    HOLD_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/clock.mk) \
