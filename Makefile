@@ -91,13 +91,26 @@ check: $(BUILD)/placed.def
 	python3 scripts/check_layout.py --def $< --config flow/config.mk --keepout $(KEEPOUT_SIZE) \
 	  --utilization $(OUTLINE_UTILIZATION)
 
-# The check must reject a layout with a macro turned and a cell in the keep-out
+# The check must reject a layout with a macro turned and a cell in the
+# keep-out, and one with a macro 0.027 um above the core's top edge, each on
+# the line that names the fault
 check-cases:
-	@if python3 scripts/check_layout.py --def tests/cases/bad_layout.def --config flow/config.mk \
-	    --keepout $(KEEPOUT_SIZE) --utilization $(OUTLINE_UTILIZATION); then \
-	  echo "check_layout passed a bad layout"; exit 1; \
+	@python3 scripts/check_layout.py --def tests/cases/bad_layout.def --config flow/config.mk \
+	  --keepout $(KEEPOUT_SIZE) --utilization $(OUTLINE_UTILIZATION) > $(BUILD)/check_case_layout.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  .*macros all R0 or MY" $(BUILD)/check_case_layout.log \
+	    && grep -q "FAIL  no cells or macros in the keep-out" $(BUILD)/check_case_layout.log; then \
+	  echo "check_layout rejected the turned macro and the cell in the keep-out, as it must"; \
 	else \
-	  echo "check_layout rejected the bad layout, as it must"; \
+	  cat $(BUILD)/check_case_layout.log; echo "check_layout passed a bad layout"; exit 1; \
+	fi
+	@python3 scripts/check_layout.py --def tests/cases/macro_outside.def --config flow/config.mk \
+	  --keepout $(KEEPOUT_SIZE) --utilization $(OUTLINE_UTILIZATION) > $(BUILD)/check_case_macro.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  every macro inside the core" $(BUILD)/check_case_macro.log; then \
+	  echo "check_layout rejected the macro outside the core, as it must"; \
+	else \
+	  cat $(BUILD)/check_case_macro.log; echo "check_layout passed a macro outside the core"; exit 1; \
 	fi
 
 # Continuous integration: the sign-off command's function checks, the flow

@@ -96,7 +96,10 @@ Core clock mux
 
 The core clock mux (``u_clock_mux``) is a glitch-free mux with three legs,
 ``pll_a``, ``pll_b`` and ``scan_clk``. Each leg is an ``ICGx*`` clock gate, and
-one OR3 joins them, so scan needs no further mux stage in the core clock path.
+a ``NOR3x2`` with a ``CKINVDCx8`` after it joins them, so scan needs no further
+mux stage in the core clock path. An OR3 is not used because its output falls
+about 15 ps later than it rises at SS, against the 4.6 ps margin of the
+narrowest pulse. The SDC finds the inverter by cell type.
 The select pin is synchronized into a held select register. This register
 takes a new value of ``core_clk_sel`` only when the leg that it last chose is
 confirmed on, and both PLL legs act on the held value, not on the pin. A
@@ -409,7 +412,7 @@ paths are cheapest to fix in the RTL.
 
 The core clock insertion, from the PLL ports to the flops and macros, must
 stay within 380 ps in both rate modes, mux included, with a skew of at most 60
-ps. The budget is 60 ps for the mux leg and OR3, 60 ps for the trunk from the
+ps. The budget is 60 ps for the mux leg and join, 60 ps for the trunk from the
 southwest corner, 150 ps for the H-tree, 80 ps for the leaf clusters and 30 ps
 of margin, so 60 + 60 + 150 + 80 + 30 = 380 ps.
 
@@ -462,7 +465,7 @@ west side of its macro column.
 Region             x               y               Contents
 =================  ==============  ==============  ==============================================
 PLL keep-out       0 to 40         0 to 40         Empty on every layer, power straps included
-Clock root         41 to 53        lowest rows     Core clock mux legs and OR3, test clock
+Clock root         41 to 53        lowest rows     Core clock mux legs and join, test clock
                                                    muxes, ``core_clk_out`` driver
 Site lanes         0 to 50.4       0 to 218.2      Lane logic and port registers, around the
                                                    keep-out and the clock root
@@ -566,15 +569,17 @@ Clock tree
 ----------
 
 The clock root is placed in the lowest rows just east of the keep-out, under
-the clock pins. It holds the mux legs and OR3, the test clock muxes, their
+the clock pins. It holds the mux legs and join, the test clock muxes, their
 mode inverters and the ``core_clk_out`` driver, which stay fixed through
 global placement and are then legalized where they stand. Repair does not
 resize them, because they are chosen for balanced rise and fall.
 
-The tree builder takes the register tree from there with SLVT buffers whose
-rise and fall delays differ by under 1 ps in the SS tables (``BUFx4``,
-``BUFx6f``, ``BUFx10``, ``BUFx12``, and ``BUFx12f`` at the root). It aims at a
-skew of 30 ps and a slew of 60 ps at SS, with clock wires estimated on M5.
+The tree builder takes the register tree from there with the SLVT buffers
+whose fall is closest to their rise in the SS tables, 1.3 to 2.8 ps later
+(``BUFx6f``, ``BUFx12f`` and ``BUFx16f``, and ``BUFx12f`` at the root). It aims
+at a skew of 30 ps and a slew of 60 ps at SS, with clock wires estimated on M5.
+Each PLL leg's clock gate is then fed straight from its port, because the
+root buffer that the builder puts on the port serves only the control flops.
 The same tree serves both rate modes, which differ only in the mux leg.
 
 ``scan_clk`` is given to the tree builder as a clock as well, so that the
@@ -585,10 +590,11 @@ into a core flop missed hold (Clock tree and hold repair).
 
 The 23 macro clock pins are disconnected while the tree is built, so that the
 builder does not give the macros a tree of their own ahead of the registers.
-Each pin is then hung on the register tree through its own ``BUFx12`` about
-2 um from the pin, fed from the input of the nearest leaf buffer. A net that
-clocks only clock gates is not taken as a leaf, because it lies a few levels
-above the registers. The macros therefore sit at the depth of the registers.
+Each pin is then hung on the register tree through its own ``BUFx16f``
+beside the nearest leaf buffer, fed from that buffer's input. The buffer
+drives the wire to the macro, so the leaf's parent net carries no long wire.
+A net that clocks only clock gates is not taken as a leaf, because it lies a
+few levels above the registers. The macros therefore sit at the depth of the registers.
 
 After the tree the constraints are read again, so that the port budgets count
 from the mean arrival at the port registers, and setup and hold are repaired

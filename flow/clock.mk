@@ -1,8 +1,10 @@
 # Clock tree and repair settings
 
-# SLVT buffers whose rise and fall delays differ by under 1 ps at SS, since
-# the narrowest core clock pulse has 4.6 ps of margin
-export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# SLVT buffers with the closest rise and fall delays at SS (fall 1.3 to
+# 2.8 ps later), since the narrowest core clock pulse has 4.6 ps of margin.
+# BUFx4, BUFx10 and BUFx12 are left out, being up to 1 ps worse and, for
+# BUFx4, slow at the middle levels of the tree.
+export CLOCK_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_SL -max_skew 30 -max_slew 60 -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl

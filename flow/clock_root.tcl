@@ -9,7 +9,7 @@ set keepout [expr {round($::env(KEEPOUT_SIZE) * $dbu)}]
 set root_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match u_clock_mux.u_leg_*_icg $name] || $name eq "u_clock_mux.u_or3"
+  if {[string match u_clock_mux.u_leg_*_icg $name] || $name eq "u_clock_mux.u_nor3" || $name eq "u_clock_mux.u_clock_inv"
       || [string match *clock_mux.u_mux $name] || [string match *clock_mux.u_mode_inv $name]
       || $name eq "u_core_clock_out.u_buf"} {
     lappend root_cells $inst

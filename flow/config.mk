@@ -23,7 +23,11 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
--include $(WORK_HOME)/outline.mk
+# Outline fixed at RTL freeze: the frozen netlist's cells at their scan
+# size and the macros fill 60% of the core outside the keep-out, at 1.2:1,
+# with 2.16 um for the pins on each side
+export DIE_AREA = 0 0 266.436 222.750
+export CORE_AREA = 2.160 2.160 264.276 220.590
 export KEEPOUT_SIZE ?= 40
 export MACRO_CHANNEL = 8
 export MACRO_FACING_CHANNEL = 12

@@ -38,9 +38,11 @@ proc leaf_nets {root} {
 }
 
 # Hang each macro clock pin on the register tree of its clock: a new buffer
-# beside the pin, fed from the input of the nearest leaf buffer, so that the
+# beside the nearest leaf buffer, fed from that buffer's input, so that the
 # macro sits at the same depth as the registers. The buffer is the tree's
 # largest, because a macro clock pin loads as much as a whole leaf cluster.
+# It stands beside the leaf buffer, not beside the pin, because a long wire
+# on the leaf's parent net put the macros up to 45 ps behind the registers.
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) end]]
 set hung 0
 foreach entry $::macro_clock_pins {
@@ -69,13 +71,29 @@ foreach entry $::macro_clock_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  set macro_box [[$iterm getInst] getBBox]
-  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  $buffer setLocation [expr {$pin_x + $side * round(2.0 * $dbu)}] $pin_y
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {$leaf_x + [[$leaf_buffer getMaster] getWidth]}] $leaf_y
   $buffer setPlacementStatus PLACED
   incr hung
 }
 puts "Clock tree: $hung macro clock pins hung on the register tree"
+
+# Feed each PLL leg's clock gate straight from its port. The gates sit under
+# the clock pins, and the tree builder's root buffer on each port only
+# serves the few control flops behind the test clock muxes, so on the core
+# clock path it costs about 18 ps of insertion and 2 ps of pulse width.
+foreach {gate port} {u_clock_mux.u_leg_a_icg pll_a_clk u_clock_mux.u_leg_b_icg pll_b_clk} {
+  set inst [$block findInst $gate]
+  set clock_pin [$inst findITerm CLK]
+  set port_net [[$block findBTerm $port] getNet]
+  if {[$clock_pin getNet] ne $port_net} {
+    $inst setDoNotTouch 0
+    $clock_pin disconnect
+    $clock_pin connect $port_net
+    $inst setDoNotTouch 1
+    puts "Clock tree: $gate fed from port $port"
+  }
+}
 
 # Read the constraints again now that the tree stands, so that the port
 # budgets count from the mean arrival at the registers

@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(ODB)
 set mode [file rootname [file tail $::env(MODE_SDC)]]
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE $mode
 read_sdc $::env(MODE_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}

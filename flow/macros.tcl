@@ -5,11 +5,21 @@ source $::env(FLOW_DIR)plan.tcl
 proc place_at {inst x y orientation} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-  set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  set core [$block getCoreArea]
+  set core_x [expr {double([$core xMin]) / $dbu}]
+  set core_y [expr {double([$core yMin]) / $dbu}]
+  # Round down onto the site and row grid, so that the placer's own snap
+  # cannot lift a macro past the core's top edge
+  set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+  set y [expr {floor($y / 0.27 + 1e-6) * 0.27}]
   place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
     -orientation $orientation
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "[$inst getName] at ([$box xMin] [$box yMin] [$box xMax] [$box yMax]) lies outside the core"
+  }
 }
 
 proc soft_blockage {x1 y1 x2 y2} {

@@ -8,7 +8,6 @@ set corners {slow fast}
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(ODB)
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE scan_shift
 read_sdc $::env(SCAN_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

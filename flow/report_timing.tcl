@@ -6,7 +6,6 @@ read_db $::env(ODB)
 
 # Read the mode's constraints as sign-off does, with the tree built
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE $::env(MODE)
 read_sdc $::env(MODE_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -134,10 +134,20 @@ module sde_clock_mux (
       .CLK  (scan_clk)
   );
 
-  OR3x2_ASAP7_75t_SL u_or3 (
+  // Join the legs in a NOR3 and an inverter rather than an OR3. The OR3x2
+  // output falls about 15 ps later than it rises at SS, over three times the
+  // 4.6 ps margin of the narrowest pulse, and this pair is within 4 ps.
+  logic core_clk_n;
+
+  NOR3x2_ASAP7_75t_SL u_nor3 (
       .A (leg_a_clk),
       .B (leg_b_clk),
       .C (leg_scan_clk),
+      .Y (core_clk_n)
+  );
+
+  CKINVDCx8_ASAP7_75t_SL u_clock_inv (
+      .A (core_clk_n),
       .Y (core_clk)
   );
 

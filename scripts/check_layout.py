@@ -218,6 +218,20 @@ def main():
               if entry[3] not in ALLOWED_ORIENTATIONS]
     check(bool(macros) and not turned, f"{len(macros)} macros all R0 or MY"
           + (f", {len(turned)} not, such as {turned[0]}" if turned else ""))
+    outside = []
+    off_grid = []
+    for name, (master, x, y, orientation) in macros.items():
+        width, height = sizes.get(master, (0.0, 0.0))
+        if x is None or x < core_x - 1e-3 or y < core_y - 1e-3 \
+                or x + width > core_x2 + 1e-3 or y + height > core_y2 + 1e-3:
+            outside.append(name)
+        elif abs(round((y - core_y) / row_height) * row_height - (y - core_y)) > 1e-3 \
+                or abs(round((x - core_x) / 0.054) * 0.054 - (x - core_x)) > 1e-3:
+            off_grid.append(name)
+    check(bool(macros) and not outside, f"every macro inside the core"
+          + (f", {len(outside)} not, such as {outside[0]}" if outside else ""))
+    check(bool(macros) and not off_grid, f"every macro on the site and row grid"
+          + (f", {len(off_grid)} not, such as {off_grid[0]}" if off_grid else ""))
 
     print("Routing layers")
     config = open(args.config).read()

@@ -29,7 +29,6 @@ read_def $::env(DEF)
 
 # Read the mode's constraints with the tree built, as sign-off does
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE $mode
 read_sdc $::env(MODE_SDC)
 
 # Parasitics: extracted for the figures that count, estimated only while

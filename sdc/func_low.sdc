@@ -9,7 +9,7 @@ create_clock -name fill_clk -period 833.3 [get_ports fill_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Core clock at the mux output, forwarded on core_clk_out
-set mux_output [get_pins -of_objects [get_cells -filter "ref_name =~ OR3*" u_clock_mux*] -filter "direction == output"]
+set mux_output [get_pins -of_objects [get_cells -filter "ref_name =~ CKINVDC*" u_clock_mux*] -filter "direction == output"]
 create_generated_clock -name core_clk -source [get_ports pll_b_clk] -master_clock pll_b -divide_by 1 -combinational $mux_output
 create_generated_clock -name core_clk_out -source $mux_output -master_clock core_clk -divide_by 1 -combinational [get_ports core_clk_out]
 
@@ -44,16 +44,9 @@ set leg_a_enable [get_pins -of_objects [get_cells u_clock_mux*leg_a_enable*] -fi
 # A register with only an inverted output is held at 1 on that output.
 set_case_analysis [expr {[get_name $leg_a_enable] eq "QN" ? 1 : 0}] $leg_a_enable
 
-# Leave scan_en free in the flow, so that shift paths get hold repair
-set signoff_session [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
-if {$signoff_session} {
-    # Hold scan_en low in functional operation
-    set_case_analysis 0 [get_ports scan_en]
-} else {
-    # Bound scan_en like an asynchronous input while it is free
-    set_max_delay 709.2 -ignore_clock_latency -from [get_ports scan_en]
-    set_false_path -hold -from [get_ports scan_en]
-}
+# Hold scan_en low in functional operation. The flow, the project's checks
+# and sign-off all read this, and shift paths are repaired in scan_shift.
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

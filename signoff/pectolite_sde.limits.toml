@@ -100,3 +100,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_site_payload_per_kcycle"
 min = 937.5
+
+# Outline fixed at RTL freeze: 60% starting utilization at 1.2:1, die 266.436 x 222.750 um
+[[goal]]
+figure = "die_area_um2"
+max = 59350

@@ -40,14 +40,23 @@ module AO22x2_ASAP7_75t_SL (
 
 endmodule
 
-module OR3x2_ASAP7_75t_SL (
+module NOR3x2_ASAP7_75t_SL (
     input  logic A,
     input  logic B,
     input  logic C,
     output logic Y
 );
 
-  assign Y = A | B | C;
+  assign Y = ~(A | B | C);
+
+endmodule
+
+module CKINVDCx8_ASAP7_75t_SL (
+    input  logic A,
+    output logic Y
+);
+
+  assign Y = ~A;
 
 endmodule
 
