@@ -30,12 +30,14 @@ define report_stage
 	@cat $(2)
 endef
 
-# Hold repair in scan shift on a saved stage
-define repair_scan_hold
-	ODB=$(FLOW_RESULTS)/$(1) OUT_ODB=$(FLOW_RESULTS)/$(2) SCAN_SDC=sdc/scan_shift.sdc PARASITICS=$(3) \
-	  HOLD_SLACK_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/clock.mk) \
-	  $(LAYPNR) -threads $(FLOW_CORES) -exit flow/repair_scan_hold.tcl > $(BUILD)/scan_hold_$(3).log 2>&1 \
-	  || { tail -30 $(BUILD)/scan_hold_$(3).log; exit 1; }
+# Setup and hold repair of a saved stage in all three modes at once
+define repair_modes
+	ODB=$(FLOW_RESULTS)/$(1) OUT_ODB=$(FLOW_RESULTS)/$(2) SDC_DIR=sdc PARASITICS=$(3) \
+	  SETUP_MARGIN=$$(sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/clock.mk) \
+	  HOLD_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/clock.mk) \
+	  $(LAYPNR) -threads $(FLOW_CORES) -exit flow/repair_modes.tcl > $(BUILD)/repair_$(3).log 2>&1 \
+	  || { tail -30 $(BUILD)/repair_$(3).log; exit 1; }
+	@grep "repair_modes:" $(BUILD)/repair_$(3).log
 endef
 
 # Floorplan, power grid and placement
@@ -54,14 +56,14 @@ $(BUILD)/placed.def: $(BUILD)/flow.stamp
 # Clock tree with setup and hold repair
 $(BUILD)/cts.rpt: $(BUILD)/cts.stamp
 	$(FLOW_MAKE) do-cts > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
-	$(call repair_scan_hold,4_1_cts.odb,4_cts.odb,placement)
+	$(call repair_modes,4_1_cts.odb,4_cts.odb,placement)
 	$(call report_stage,4_cts.odb,$@.new,cts,placement)
 	mv $@.new $@
 
 # Global route with repair
 $(BUILD)/grt.rpt: $(BUILD)/grt.stamp
 	$(FLOW_MAKE) do-5_1_grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }
-	$(call repair_scan_hold,5_1_grt.odb,5_1_grt.odb,global_routing)
+	$(call repair_modes,5_1_grt.odb,5_1_grt.odb,global_routing)
 	@grep -E "GRT-0096|GRT-0018|overflow" $(BUILD)/grt.log | tail -5 || true
 	$(call report_stage,5_1_grt.odb,$@.new,grt,global_routing)
 	mv $@.new $@
@@ -73,20 +75,9 @@ $(BUILD)/route.rpt: $(BUILD)/route.stamp
 	$(call report_stage,5_route.odb,$@.new,route,extract)
 	mv $@.new $@
 
-# Repair on the routed layout, one mode a session: hold on the shift paths
-# first, then setup and hold in func_high and in func_low, so that the
-# functional repairs see the shift repair's buffers
-ECO_STEPS := scan_shift:5_3_fillcell.odb:5_4_eco_shift.odb func_high:5_4_eco_shift.odb:5_4_eco_high.odb \
-  func_low:5_4_eco_high.odb:5_route.odb
-
+# Repair on the routed layout, from extracted wires
 $(BUILD)/eco.rpt: $(BUILD)/eco.stamp
-	for step in $(ECO_STEPS); do \
-	  mode=$${step%%:*}; files=$${step#*:}; \
-	  ODB=$(FLOW_RESULTS)/$${files%%:*} OUT_ODB=$(FLOW_RESULTS)/$${files#*:} MODE_SDC=sdc/$$mode.sdc \
-	    HOLD_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/clock.mk) \
-	    $(LAYPNR) -threads $(FLOW_CORES) -exit flow/eco_hold.tcl > $(BUILD)/eco_$$mode.log 2>&1 \
-	    || { tail -30 $(BUILD)/eco_$$mode.log; exit 1; }; \
-	done
+	$(call repair_modes,5_3_fillcell.odb,5_route.odb,extract)
 	$(call report_stage,5_route.odb,$@.new,eco,extract)
 	mv $@.new $@
 
