@@ -44,11 +44,11 @@ $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_INPUTS),SITES=$(SITES))
 
 # Scripts and settings of each stage
-CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts_post.tcl flow/repair_scan_hold.tcl flow/report_timing.tcl \
+CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts_post.tcl flow/repair_modes.tcl flow/report_timing.tcl \
   flow/libraries.tcl $(wildcard sdc/*.sdc)
-ROUTE_INPUTS := flow/route.mk flow/repair_scan_hold.tcl
+ROUTE_INPUTS := flow/route.mk flow/repair_modes.tcl
 FINAL_INPUTS := flow/final_pre.tcl flow/write_def.tcl
-PLACE_INPUTS := flow/config.mk $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS) flow/eco_hold.tcl \
+PLACE_INPUTS := flow/config.mk $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS) \
   flow/write_views.tcl flow/check_flow.tcl,$(wildcard flow/*.tcl))
 
 $(BUILD)/flow.stamp: $(BUILD)/synth.v FORCE
@@ -64,7 +64,7 @@ $(BUILD)/route.stamp: $(BUILD)/grt.rpt FORCE
 	$(call stamp,$(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_INPUTS),)
 
 $(BUILD)/eco.stamp: $(BUILD)/route.rpt FORCE
-	$(call stamp,$(FLOW_RESULTS)/5_3_fillcell.odb flow/eco_hold.tcl,)
+	$(call stamp,$(FLOW_RESULTS)/5_3_fillcell.odb flow/repair_modes.tcl flow/clock.mk,)
 
 $(BUILD)/final.stamp: $(BUILD)/eco.rpt FORCE
 	$(call stamp,$(FLOW_RESULTS)/5_route.odb $(FINAL_INPUTS),)

@@ -14,3 +14,6 @@ export MODE_SDC ?= $(SDC_FILE)
 # Hold margin for the difference between estimated and extracted wires and
 # between one session of two corners and sign-off's one corner at a time
 export HOLD_SLACK_MARGIN = 10
+
+# Setup margin for the reading of wires still to come
+export SETUP_SLACK_MARGIN = 10

@@ -106,15 +106,7 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Repair setup, then hold at every corner
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
+# Setup and hold are repaired after this step, in all three modes at once
 # Give the trunk, every tree net that feeds only tree buffers, double
 # spacing. Double width is left out, because the router writes wide clock
 # wires as tapers of the least width, the cuts under them being no wider.

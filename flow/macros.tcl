@@ -8,10 +8,9 @@ proc place_at {inst x y orientation} {
   set core [$block getCoreArea]
   set core_x [expr {double([$core xMin]) / $dbu}]
   set core_y [expr {double([$core yMin]) / $dbu}]
-  # Round down onto the site and row grid, so that the placer's own snap
-  # cannot lift a macro past the core's top edge
-  set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
-  set y [expr {floor($y / 0.27 + 1e-6) * 0.27}]
+  # Round down onto the M4 track grid, to which the placer snaps a macro's
+  # height, so that the snap cannot lift a macro past the core's top edge
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
   place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
     -orientation $orientation
   $inst setPlacementStatus FIRM

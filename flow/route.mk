@@ -2,3 +2,6 @@
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_pre.tcl
+
+# Global route leaves repair to the multi-mode session that follows it
+export SKIP_INCREMENTAL_REPAIR = 1
