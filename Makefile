@@ -113,6 +113,12 @@ check-cases:
 	  cat $(BUILD)/check_case_macro.log; echo "check_layout passed a macro outside the core"; exit 1; \
 	fi
 
+# Proof that the dispatcher's stimulus stage never reads an entry again
+.PHONY: retry-proof
+retry-proof:
+	mkdir -p $(BUILD)/formal
+	sby -f --prefix $(BUILD)/formal/dispatch_retry tests/formal/dispatch_retry.sby
+
 # Continuous integration: the sign-off command's function checks, the flow
 # through detailed routing with its checks and the equivalence proof, the
 # early sign-off on the placed layout, and the floorplan checks

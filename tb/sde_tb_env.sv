@@ -416,6 +416,19 @@ package sde_tb_env_pkg;
       vif.ring_in_data = '0;
     endtask
 
+    task ring_send_pair(input logic [63:0] first, input logic [63:0] second);
+      logic [127:0] bytes;
+      bytes = {second, first};
+      for (int i = 0; i < 16; i++) begin
+        @(negedge vif.ring_clk);
+        vif.ring_in_valid = 1'b1;
+        vif.ring_in_data = bytes[8*i +: 8];
+      end
+      @(negedge vif.ring_clk);
+      vif.ring_in_valid = 1'b0;
+      vif.ring_in_data = '0;
+    endtask
+
     task ring_wait_frame(input int limit_cycles, output logic [63:0] frame, output bit seen);
       seen = 1'b0;
       frame = '0;
@@ -1340,6 +1353,40 @@ package sde_tb_env_pkg;
       wait_idle(20000.0, "after fill and core reset");
       check_run("after fill and core reset", 32'h0, '1, 32'h0, '1, 0);
 
+      // Fill reset while the expected and mask words of set 2 are written behind its stimulus. The reset drops
+      // the words already written, so the release waits at the start of set 2 while every lane keeps
+      // receiving set 2. Each lane that fills must be disabled with the overflow cause and set ERROR.EXP_WAIT.
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 150;
+      end
+      configure(0, 39, 1, 4, ALL_LANES, 1000);
+      plan_sets(4);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < 4; n++) queue_set(n, ORDER_BLOCKS);
+      for (int cycle = 0; cycle < 5000 && tx_payload_seen < 2 * slots_per_set + 30; cycle++) @(negedge vif.core_clk_out);
+      if (tx_payload_seen < 2 * slots_per_set + 30) fail("set 2 stimulus did not pass word 30 before the fill reset");
+      note($sformatf("fill reset with set 2 partly written, %0d payload words sent", tx_payload_seen));
+      vif.fill_rst_n = 1'b0;
+      #(FILL_RESET_NS);
+      fill_flush();
+      vif.fill_rst_n = 1'b1;
+      core_cycles(1500);
+      note($sformatf("%0d payload words sent after the fill reset", tx_payload_seen));
+      reg_read(REG_STATUS, data);
+      note($sformatf("STATUS %h", data));
+      reg_expect(REG_ERROR, 32'h2, '1, "ERROR.EXP_WAIT after lanes filled behind a fill reset");
+      reg_expect(REG_LANE_STATUS, ALL_LANES | (ALL_LANES << CAUSE_OVERFLOW), '1, "LANE_STATUS after lanes filled behind a fill reset");
+      for (int s = 0; s < SITES; s++) begin
+        if (fail_pulses[s] != 0) fail($sformatf("lane %0d gave %0d site_fail pulses before it filled", s, fail_pulses[s]));
+      end
+      tx_open = 1'b0;
+      pulse_core_reset(CORE_RESET_NS);
+      core_cycles(40);
+      reg_expect(REG_ERROR, 32'h0, '1, "ERROR after the core reset that follows EXP_WAIT");
+      for (int s = 0; s < SITES; s++) device[s].round_trip = 20;
+
       // Fill reset with a closed set in the FIFO behind two full halves. A decoy with other words is sent
       // as the third set, so that a set that outlives the reset shows up in the stimulus.
       configure(0, 63, 1, 3, ALL_LANES, 256);
@@ -1977,6 +2024,26 @@ package sde_tb_env_pkg;
       reg_expect(REG_ERROR, 32'h4, '1, "ERROR after clearing other bits");
       reg_write(REG_ERROR, 32'h4);
       reg_expect(REG_ERROR, 32'h0, '1, "ERROR after clearing");
+
+      // Frames back to back with no idle cycle: the ninth byte starts the next frame
+      note("frames back to back");
+      ring_frames.delete();
+      ring_send_pair(64'h1122_3344_0003_0201, 64'h5566_7788_0004_0202);
+      ring_wait_frame(40, frame, answered);
+      if (!answered || frame !== 64'h1122_3344_0003_0200) fail($sformatf("first of two passed requests %h", frame));
+      ring_wait_frame(40, frame, answered);
+      if (!answered || frame !== 64'h5566_7788_0004_0201) fail($sformatf("second of two passed requests %h", frame));
+      ring_send_pair({32'd55, 8'h00, REG_TIMEOUT, 8'd1, 8'h00}, {32'd66, 8'h00, REG_LOOPS, 8'd1, 8'h00});
+      repeat (60) @(negedge vif.ring_clk);
+      if (ring_frames.size() != 1) begin
+        fail($sformatf("%0d responses to two frames for this node back to back", ring_frames.size()));
+      end else if (ring_frames[0] !== {32'd55, 8'h00, REG_TIMEOUT, 8'h00, 8'h80}) begin
+        fail($sformatf("response %h to the first of two frames back to back", ring_frames[0]));
+      end
+      ring_frames.delete();
+      reg_expect(REG_LOOPS, 32'h0AB, '1, "LOOPS after a frame that followed another with no gap");
+      reg_expect(REG_ERROR, 32'h4, '1, "ERROR.RING_OVERRUN after frames back to back");
+      reg_write(REG_ERROR, 32'h4);
 
       // A run with writes to the run registers while it goes on
       note("writes during a run");
