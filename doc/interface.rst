@@ -258,10 +258,14 @@ After a fill reset alone
   when the reset comes. If a set's stimulus was already complete but its
   expected or mask words were not, the stimulus half is kept and the
   expected and mask words of that set are dropped, so the two sides are out
-  of step. The run then sends the kept stimulus and stops 16 payload words
-  into that set, with ``STATUS`` reading ``RUNNING`` and ``DRAINING``, and
-  stays there. Follow such a fill reset with a core reset. Sets sent before
-  that core reset are lost.
+  of step. The run then sends the kept stimulus and stops at most 16 payload
+  words past the last expected and mask words written for that set before
+  the reset, with ``STATUS`` reading ``RUNNING`` and ``DRAINING``, and stays
+  there. If the stimulus had already run ahead of those words, the lanes
+  keep receiving responses that the release can never take, so every
+  enabled lane fills and is disabled with the overflow cause, and
+  ``ERROR.EXP_WAIT`` is set (Responses). Follow such a fill reset with a
+  core reset. Sets sent before that core reset are lost.
 
 After a ring reset alone
   The ring node is cleared. The node leaves reset at the second rising
@@ -485,10 +489,12 @@ do not add to the skew, because the stimulus is at most 16 payload words
 ahead of them, so a leading lane holds at most the larger of the two. A
 device returns at most one word per cycle, and one that sends a word it is
 not owed is disabled as stray, so with the rules above no lane can fill
-while the release waits. The overflow cause and ``ERROR.EXP_WAIT`` (set when
-a lane fills while the release waits for expected and mask words) are kept
-as guards, so that a fault that the other rules miss is flagged and never
-overwrites a stored word. Neither is expected in operation.
+while the release waits, unless a fill reset drops expected and mask words
+that were already written (Clocks and resets). The overflow cause and
+``ERROR.EXP_WAIT`` (set when a lane fills while the release waits for
+expected and mask words) flag that case and any fault that the other rules
+miss, and a full lane never overwrites a stored word. Neither is expected in
+operation without a fill reset.
 
 Full throughput holds for round trips of up to 64 core cycles. Longer round
 trips work at a lower rate, because the expected and mask halves are freed

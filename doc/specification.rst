@@ -437,13 +437,15 @@ the core is 57,000 um2, so the height is the square root of 57,000 / 1.2, or
 sites, which gives a core of 261.85 x 218.16 um, and adds a margin of 2.16 um
 on each side for the pins. The die is therefore 266.17 x 222.48 um.
 
-The RTL is frozen at this point. Synthesis of the frozen RTL gives 14,950
-um2 of standard cells, so the outline script makes a core of 262.12 x 218.43
-um at (2.16, 2.16) and a die of 266.436 x 222.750 um (59,349 um2), one row and
-a few sites larger than the trial outline above. The region and macro tables
-below are drawn for the trial outline, and the built positions lie within
-0.3 um of them. After the freeze, you change the RTL only for a reason taken
-from a report, a review finding or a failing test.
+The RTL is frozen at this point, and the outline with it. Synthesis of the
+frozen RTL gives 14,950 um2 of standard cells, so the outline is a core of
+262.116 x 218.430 um at (2.16, 2.16) inside a die of 266.436 x 222.750 um
+(59,349 um2). The flow settings (``flow/config.mk``) give these numbers
+directly, so a change of the netlist cannot move the outline, and the
+sign-off limits hold the die area at 59,350 um2 at most. The region and macro
+tables below are drawn for the trial outline, and the built positions lie
+within 0.3 um of them. After the freeze, you change the RTL only for a reason
+taken from a report, a review finding or a failing test.
 
 The arrangement follows the data flow from west to east: lanes, fail logs,
 expected and mask buffers, response schedule, pack logic, and the stimulus
@@ -457,8 +459,10 @@ needed, the pack region 22.1 um, and the east margin 8.0 um.
 
 The tables below are drawn for ``SITES`` = 5 at the trial outline, in um from
 the southwest corner of the core, as ``flow/plan.tcl`` and ``flow/macros.tcl``
-compute them. The macro placer rounds each y up to a multiple of 0.048 um, and
-the table includes that. Each x range includes the 8 um pin channel on the
+compute them. The macro placer snaps each y to the 0.048 um M4 track grid, so
+the placement script first rounds y down onto that grid, which keeps every
+macro top inside the core, and the floorplan check rejects a macro outside the
+core or off that grid. Each x range includes the 8 um pin channel on the
 west side of its macro column.
 
 =================  ==============  ==============  ==============================================
