@@ -231,12 +231,15 @@ define clock_run
 	    DEF=$(1) SPEF=$$spef CORNER=$$corner MODE=$$mode MODE_SDC=sdc/$$mode.sdc REPORT=$(2) CASE=$(4) \
 	      $(CLOCK_TARGETS) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_check.tcl \
 	      > $(2).$$mode.$$corner.log 2>&1 || { grep -v STA-1212 $(2).$$mode.$$corner.log | tail -20; exit 1; }; \
+	    if grep -q "STA-1654" $(2).$$mode.$$corner.log; then \
+	      echo "clock_check: $$spef does not match $(1)"; grep -m 3 STA-1654 $(2).$$mode.$$corner.log; exit 1; \
+	    fi; \
 	    grep "^clock_check: " $(2).$$mode.$$corner.log; \
 	  done; \
 	done
 endef
 
-clock-check:
+clock-check: $(if $(filter $(BUILD)/final.def,$(CLOCK_DEF)),spef)
 	@test -f $(CLOCK_DEF) || { echo "clock-check: FAIL, no routed layout at $(CLOCK_DEF)"; exit 1; }
 	$(call clock_run,$(realpath $(CLOCK_DEF)),$(CLOCK_WORK)/final.rpt,extracted)
 	@cat $(CLOCK_WORK)/final.rpt
