@@ -86,6 +86,17 @@ runs/placed.png: $(BUILD)/placed.def
 runs/final.png: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
 
+# Hold buffers of the routed layout by the kind of pin that they pad, timed
+# in func_high, where the scan flops' shift inputs are timed too
+.PHONY: hold-census
+hold-census:
+	rm -f $(BUILD)/hold_census.rpt
+	DEF=$(BUILD)/final.def SPEF=$(FLOW_RESULTS)/6_final.spef MODE_SDC=sdc/func_high.sdc REPORT=$(BUILD)/hold_census.rpt \
+	  openroad -threads $(NUM_CORES) -exit scripts/hold_census.tcl 2>&1 | tee $(BUILD)/hold_census.log \
+	  | grep --line-buffered "^hold_census:" || true
+	@test -f $(BUILD)/hold_census.rpt || { tail -20 $(BUILD)/hold_census.log; exit 1; }
+	@cat $(BUILD)/hold_census.rpt
+
 # Floorplan and scan checks of the placed design
 check: $(BUILD)/placed.def
 	python3 scripts/check_layout.py --def $< --config flow/config.mk --keepout $(KEEPOUT_SIZE) \

@@ -373,9 +373,10 @@ All flops are clocked by ``scan_clk`` in scan mode, through the core clock
 mux's third leg and the two test clock muxes. There are 16 scan chains,
 balanced by length. Each chain stays within one clock domain, so no lockup
 latch is needed, except where the clock mux's synchronizer flops join a chain.
-Flops are swapped for ``SDFH`` scan flops after the floorplan and stitched by
-location after global placement. The chains invert, since ``SDFH`` has only an
-inverted output.
+Flops are swapped for ``SDFH`` scan flops after the floorplan and stitched
+after global placement, grouped by clock net and ordered by location within
+each net, so that most links join two flops of one clock leaf. The chains
+invert, since ``SDFH`` has only an inverted output.
 
 Clock gates are ``ICGx*`` cells behind a wrapper whose test enable is tied to
 ``scan_en``. They gate each lane, each pattern and schedule write path, and

@@ -4,25 +4,9 @@
 # single value for every layer
 set_wire_rc -clock -layer M5
 
-# Disconnect the macro clock pins, so that the tree builder does not put the
-# macros on a tree of their own, ahead of the registers
-set block [ord::get_db_block]
-upvar #0 macro_clock_pins held
-set held {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "CLOCK"} {
-      continue
-    }
-    lappend held [list $iterm [$net getName]]
-    $iterm disconnect
-  }
-}
-puts "Clock tree: [llength $held] macro clock pins disconnected"
+# Leave the macro clock pins on the tree. The tree builder balances them
+# against the registers, and buffers hung on leaf nets afterwards came 40 to
+# 60 ps late at the far macros.
 
 # Give scan_clk a tree as well. In scan shift it reaches the core registers
 # through the scan leg of the clock mux and the fill, ring and clock mux

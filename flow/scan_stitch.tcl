@@ -89,23 +89,58 @@ for {set given [array size domain]} {$given < $chain_count} {incr given} {
   incr chains_of($longest)
 }
 
-# Order each domain's flops along a serpentine of horizontal strips, then cut it into chains
+# Find the position of a grid cell along a Hilbert curve of 2^order cells a side
+proc hilbert_index {x y order} {
+  set size [expr {1 << $order}]
+  set index 0
+  for {set step [expr {$size >> 1}]} {$step > 0} {set step [expr {$step >> 1}]} {
+    set right [expr {($x & $step) > 0}]
+    set up [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$size - 1 - $x}]
+        set y [expr {$size - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+# Order each domain's flops by clock net, and along a Hilbert curve within
+# each net, then cut the order into chains. The tree builder gives every
+# gated clock net a subtree of its own and clusters each leaf by location, so
+# most links then stay on one leaf. Links between subtrees carry their skew
+# into the hold repair.
 set core [$block getCoreArea]
+set grid_order 10
+set cell_size [expr {double(max([$core dx], [$core dy])) / (1 << $grid_order)}]
 set chain_index 0
 set chain_report {}
 set chain_members {}
 foreach root [lsort [array names domain]] {
-  set flops $domain($root)
-  set strips [expr {max(1, int(sqrt([llength $flops] / 8.0)))}]
-  set strip_height [expr {double([$core dy]) / $strips}]
-  set keyed {}
-  foreach inst $flops {
+  array unset on_net
+  foreach inst $domain($root) {
     lassign [$inst getLocation] x y
-    set strip [expr {min($strips - 1, int(($y - [$core yMin]) / $strip_height))}]
-    set along [expr {$strip % 2 ? -$x : $x}]
-    lappend keyed [list $strip $along $inst]
+    set column [expr {min((1 << $grid_order) - 1, int(($x - [$core xMin]) / $cell_size))}]
+    set row [expr {min((1 << $grid_order) - 1, int(($y - [$core yMin]) / $cell_size))}]
+    lappend on_net([[[$inst findITerm CLK] getNet] getName]) [list [hilbert_index $column $row $grid_order] $inst]
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+  # Take the clock nets in the order of their middle flop along the curve
+  set nets {}
+  foreach net [array names on_net] {
+    set on_net($net) [lsort -integer -index 0 $on_net($net)]
+    set middle [lindex $on_net($net) [expr {[llength $on_net($net)] / 2}] 0]
+    lappend nets [list $middle $net]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $nets] {
+    foreach flop $on_net([lindex $entry 1]) {
+      lappend ordered [lindex $flop 1]
+    }
+  }
 
   # Put the clock mux flops together at the head of the domain's first chain.
   # In scan shift they take scan_clk ahead of the core tree, so each link from

@@ -135,8 +135,8 @@ module sde_clock_mux (
   );
 
   // Join the legs in a NOR3 and an inverter rather than an OR3. The OR3x2
-  // output falls about 15 ps later than it rises at SS, over three times the
-  // 4.6 ps margin of the narrowest pulse, and this pair is within 4 ps.
+  // output falls 9 to 16 ps later than it rises at SS, against a pulse
+  // margin of 4.6 ps, and this pair falls 3 to 4 ps earlier.
   logic core_clk_n;
 
   NOR3x2_ASAP7_75t_SL u_nor3 (

@@ -91,6 +91,7 @@ check with its failing case (`make ci-floorplan`).
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode |
 | `make checks` | Equivalence, reset, scan shift and mode switch simulations of the routed netlist, clock and SLVT checks |
 | `make checks-cases` | Each of those checks on a bad input, where it must fail |
+| `make hold-census` | Hold buffers of the routed layout by the kind of pin they pad, with their slack and clock skew |
 | `make signoff` | Every stage from a clean checkout, the sign-off command and the checks above |
 
 `build/` is a plain folder, or a link to a folder outside the checkout that
