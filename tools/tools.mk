@@ -89,28 +89,53 @@ $(BUILD)/final.def $(BUILD)/final.gds &: $(BUILD)/final.stamp
 	mv $(BUILD)/final.def.new $(BUILD)/final.def
 	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/final.gds
 
-# Hand-off views: each corner's timing model in a session of its own, from
-# constraints without the input driving cells
-$(VIEWS)/stamp: $(BUILD)/final.def
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/work
+# Hand-off views. The plain constraints of each mode and corner come from
+# OpenROAD, where sign-off reads them, once as written and once without the
+# input driving cells. The timing model of that mode and corner is written
+# from the second, and the three modes of a corner run side by side.
+VIEW_INPUTS := flow/write_views.tcl flow/resolve_sdc.tcl flow/libraries.tcl scripts/check_lef.py \
+  scripts/pin_table.py $(foreach mode,$(MODES),$(VIEW_SDC_DIR)/$(mode).sdc)
+
+$(VIEWS)/stamp: $(BUILD)/final.def $(BUILD)/final_slow.spef $(VIEW_INPUTS)
+	rm -rf $(VIEWS) $(VIEW_WORK)
+	mkdir -p $(VIEWS) $(VIEW_WORK)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	python3 scripts/pin_table.py $(BUILD)/final.def --output $(VIEWS)/$(DESIGN)_pins.rst
+	@echo "Writing the abstract"
+	VIEW=lef ODB=$(FLOW_RESULTS)/6_final.odb KEEPOUT_SIZE=$(KEEPOUT_SIZE) OUT=$(VIEWS)/$(DESIGN).lef \
+	  $(LAYPNR) -threads 1 -exit flow/write_views.tcl > $(VIEW_WORK)/lef.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/lef.log; exit 1; }
+	python3 scripts/check_lef.py --lef $(VIEWS)/$(DESIGN).lef --def $(BUILD)/final.def --keepout $(KEEPOUT_SIZE)
 	for mode in $(MODES); do \
-	  grep -v set_driving_cell sdc/$$mode.sdc > $(VIEWS)/work/$$mode.sdc; \
+	  grep -v set_driving_cell $(VIEW_SDC_DIR)/$$mode.sdc > $(VIEW_WORK)/$${mode}_model_source.sdc; \
 	done
-	for corner in slow typical fast; do \
-	  ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN).spef MODE_SDC=$(VIEWS)/work/func_high.sdc \
-	    CORNER=$$corner VIEWS=$(VIEWS) $(LAYPNR) -exit flow/write_views.tcl > $(VIEWS)/work/$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS)/work/$$corner.log; exit 1; }; \
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; tag=$${pair#*:}; spef=$(VIEWS)/$(DESIGN)_$$tag.spef; \
+	  cp $(BUILD)/final_$$corner.spef $$spef; \
+	  pids=; \
+	  for mode in $(MODES); do \
+	    name=$(DESIGN)_$${mode}_$$tag; log=$(VIEW_WORK)/$$name; \
+	    echo "Writing the $$mode constraints and timing model at $$corner"; \
+	    { CORNER=$$corner MODE=$$mode MODE_SDC=$(VIEW_SDC_DIR)/$$mode.sdc OUT=$(VIEWS)/$$name.sdc \
+	        DEF=$(BUILD)/final.def SPEF=$$spef openroad -no_init -threads 1 -exit flow/resolve_sdc.tcl \
+	        > $$log.sdc.log 2>&1 \
+	      && CORNER=$$corner MODE=$$mode MODE_SDC=$(VIEW_WORK)/$${mode}_model_source.sdc \
+	        OUT=$(VIEW_WORK)/$$name.model.sdc DEF=$(BUILD)/final.def SPEF=$$spef \
+	        openroad -no_init -threads 1 -exit flow/resolve_sdc.tcl > $$log.model.log 2>&1 \
+	      && VIEW=lib CORNER=$$corner MODE=$$mode MODE_SDC=$(VIEW_WORK)/$$name.model.sdc OUT=$(VIEWS)/$$name.lib \
+	        ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$$spef $(LAYPNR) -threads 1 -exit flow/write_views.tcl \
+	        > $$log.lib.log 2>&1; } & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  status=0; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -h "Error\|ERROR" $(VIEW_WORK)/*_$$tag.*.log; \
+	    echo "A view session failed at $$corner, see the logs in $(VIEW_WORK)"; exit 1; \
+	  fi; \
 	done
-	for mode in $(MODES); do \
-	  ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN).spef MODE_SDC=sdc/$$mode.sdc MODE=$$mode \
-	    CORNER=slow VIEWS=$(VIEWS) $(LAYPNR) -exit flow/write_views.tcl > $(VIEWS)/work/$$mode.log 2>&1 \
-	    || { tail -20 $(VIEWS)/work/$$mode.log; exit 1; }; \
-	done
-	rm -rf $(VIEWS)/work
+	grep "^resolve_sdc: .* mean" $(VIEW_WORK)/*.sdc.log | sed 's#^$(VIEW_WORK)/##; s#\.sdc\.log:resolve_sdc:#:#'
 	touch $@
 
 # Routed layout checks for continuous integration
