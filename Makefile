@@ -5,6 +5,9 @@ BUILD := build/$(DESIGN)
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 VIEWS := $(BUILD)/views
+VIEW_WORK := $(BUILD)/views_work
+VIEW_SDC_DIR ?= sdc
+VIEW_CORNERS := slow:ss typical:tt fast:ff
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 
@@ -49,7 +52,7 @@ CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts_post.tcl flow/repair_modes
 ROUTE_INPUTS := flow/route.mk flow/repair_modes.tcl
 FINAL_INPUTS := flow/final_pre.tcl flow/write_def.tcl
 PLACE_INPUTS := flow/config.mk $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS) \
-  flow/write_views.tcl flow/check_flow.tcl,$(wildcard flow/*.tcl))
+  flow/write_views.tcl flow/resolve_sdc.tcl flow/check_flow.tcl,$(wildcard flow/*.tcl))
 
 $(BUILD)/flow.stamp: $(BUILD)/synth.v FORCE
 	$(call stamp,$(BUILD)/synth.v $(SDC) $(PLACE_INPUTS) $(FLOW_INPUTS),$(OUTLINE_UTILIZATION) $(KEEPOUT_SIZE) $(FLOW_CORES))
@@ -130,9 +133,58 @@ retry-proof:
 	mkdir -p $(BUILD)/formal
 	sby -f --prefix $(BUILD)/formal/dispatch_retry tests/formal/dispatch_retry.sby
 
+# The plain constraints must read in a plain timer without the sign-off
+# files, and time the routed layout at each corner as the constraints they
+# come from do where sign-off reads them. The nine timing models must
+# read, and the abstract must keep its pins on the die edges, the keep-out
+# free and the rest obstructed.
+.PHONY: check-views check-views-case pin-table
+check-views: $(VIEWS)/stamp
+	@mkdir -p $(VIEW_WORK)/check
+	@failed=0; \
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; tag=$${pair#*:}; spef=$(VIEWS)/$(DESIGN)_$$tag.spef; \
+	  for mode in $(MODES); do \
+	    name=$(DESIGN)_$${mode}_$$tag; log=$(VIEW_WORK)/check/$$name; \
+	    echo "Timing $$mode at $$corner under its constraints and their plain copy"; \
+	    CORNER=$$corner DEF=$(BUILD)/final.def SPEF=$$spef SDC=$(VIEW_SDC_DIR)/$$mode.sdc REPORT=$$log.original.rpt \
+	      openroad -no_init -threads 1 -exit scripts/sdc_timing.tcl > $$log.original.log 2>&1 \
+	      || { tail -5 $$log.original.log; failed=1; }; \
+	    CORNER=$$corner NETLIST=$(VIEWS)/$(DESIGN).v SPEF=$$spef SDC=$(VIEWS)/$$name.sdc REPORT=$$log.plain.rpt \
+	      sta -no_splash -exit scripts/sdc_timing.tcl > $$log.plain.log 2>&1 || { tail -5 $$log.plain.log; failed=1; }; \
+	    python3 scripts/compare_sdc.py --mode "$$mode at $$corner" --original $$log.original.rpt \
+	      --plain $$log.plain.rpt --plain-sdc $(VIEWS)/$$name.sdc --plain-log $$log.plain.log || failed=1; \
+	  done; \
+	done; \
+	LIBERTY="$(wildcard $(VIEWS)/*.lib)" sta -no_splash -exit scripts/check_liberty.tcl \
+	  > $(VIEW_WORK)/check/liberty.log 2>&1; status=$$?; grep "^check_liberty" $(VIEW_WORK)/check/liberty.log; \
+	if [ $$status -ne 0 ] || [ $$(grep -c "pins$$" $(VIEW_WORK)/check/liberty.log) -ne 9 ]; then failed=1; fi; \
+	python3 scripts/check_lef.py --lef $(VIEWS)/$(DESIGN).lef --def $(BUILD)/final.def --keepout $(KEEPOUT_SIZE) \
+	  || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; exit 1; fi
+
+# The abstract check must reject a pin inside the block, an obstruction in
+# the keep-out and a layer left open, each on the line that names it
+check-views-case:
+	@mkdir -p $(BUILD)
+	@python3 scripts/check_lef.py --lef tests/cases/bad_abstract.lef --def tests/cases/abstract.def \
+	  > $(BUILD)/check_case_abstract.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  every signal pin on a die edge (1 off, first fill_tvalid)" $(BUILD)/check_case_abstract.log \
+	    && grep -q "FAIL  no obstruction in the keep-out on any layer (M3)" $(BUILD)/check_case_abstract.log \
+	    && grep -q "FAIL  M6 obstructed" $(BUILD)/check_case_abstract.log; then \
+	  echo "check_lef rejected the pin off the edge, the obstructed keep-out and the open layer, as it must"; \
+	else \
+	  cat $(BUILD)/check_case_abstract.log; echo "check_lef passed a bad abstract"; exit 1; \
+	fi
+
+# Pin table of the integration notes, from the final DEF
+pin-table: $(BUILD)/final.def
+	python3 scripts/pin_table.py $< --output doc/pins.rst
+
 # Continuous integration: the sign-off command's function checks, the flow
 # through detailed routing with its checks and the equivalence proof, the
-# early sign-off on the placed layout, and the floorplan checks
+# early sign-off on the placed layout, and the floorplan and abstract checks
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan
 ci: ci-function ci-flow ci-early ci-floorplan
 
@@ -146,7 +198,7 @@ ci-flow: check-route
 ci-early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(BUILD)/signoff-early
 
-ci-floorplan: check check-cases
+ci-floorplan: check check-cases check-views-case
 
 # Whole sign-off: every stage, the sign-off command and the project's own
 # checks, which run even when the sign-off command fails

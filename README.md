@@ -88,7 +88,9 @@ check with its failing case (`make ci-floorplan`).
 | `make place` | Placed design and timing at the slow corner |
 | `make route` | Clock tree and routing |
 | `make final` | Final DEF and GDS, and the layout picture |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode |
+| `make views` | GDS, LEF, the Liberty and plain SDC of each mode at each corner, netlist, SPEF and pin table, in `build/pectolite_sde/views` |
+| `make check-views` | The plain SDC read without the sign-off files and timed against the constraints it comes from, and the LEF checks |
+| `make check-views-case` | The LEF check on a bad abstract, which it must reject |
 | `make checks` | Equivalence, reset, scan shift and mode switch simulations of the routed netlist, clock and SLVT checks |
 | `make checks-cases` | Each of those checks on a bad input, where it must fail |
 | `make hold-census` | Hold buffers of the routed layout by the kind of pin they pad, with their slack and clock skew |
