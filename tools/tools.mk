@@ -43,7 +43,7 @@ endef
 # Floorplan, power grid and placement
 $(BUILD)/placed.def: $(BUILD)/flow.stamp
 	rm -rf $(FLOW_WORK) $(BUILD)/cts.rpt $(BUILD)/grt.rpt $(BUILD)/route.rpt $(BUILD)/eco.rpt \
-	  $(BUILD)/final.def $(BUILD)/final.gds
+	  $(BUILD)/final.def $(BUILD)/final.gds $(foreach stage,cts grt route eco final,$(BUILD)/$(stage).stamp)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(BUILD)/synth.v $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
