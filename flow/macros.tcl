@@ -8,9 +8,10 @@ proc place_at {inst x y orientation} {
   set core [$block getCoreArea]
   set core_x [expr {double([$core xMin]) / $dbu}]
   set core_y [expr {double([$core yMin]) / $dbu}]
-  # Round down onto the M4 track grid, to which the placer snaps a macro's
-  # height, so that the snap cannot lift a macro past the core's top edge
-  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+
+  # Round y down onto the M4 track grid, to which the placer snaps a macro
+  # for its pins, so that the snap cannot lift a macro past the core's top
+  set y [expr {floor(($core_y + $y) / 0.048 + 1e-6) * 0.048 - $core_y}]
   place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
     -orientation $orientation
   $inst setPlacementStatus FIRM

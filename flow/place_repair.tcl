@@ -11,6 +11,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 40
 set_case_analysis 0 [get_ports scan_en]
 
+# Buffer ring_rst_n, which port buffering leaves on its four reset pins
+insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net ring_rst_n -buffer_name input_ring_rst_n
+
 # Repair setup, keeping the port buffers
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal

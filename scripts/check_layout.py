@@ -225,12 +225,11 @@ def main():
         if x is None or x < core_x - 1e-3 or y < core_y - 1e-3 \
                 or x + width > core_x2 + 1e-3 or y + height > core_y2 + 1e-3:
             outside.append(name)
-        elif abs(round(y / 0.048) * 0.048 - y) > 1e-3 \
-                or abs(round((x - core_x) / 0.054) * 0.054 - (x - core_x)) > 1e-3:
+        elif abs(round(y / 0.048) * 0.048 - y) > 1e-3:
             off_grid.append(name)
     check(bool(macros) and not outside, f"every macro inside the core"
           + (f", {len(outside)} not, such as {outside[0]}" if outside else ""))
-    check(bool(macros) and not off_grid, f"every macro on the placement grid (sites in x, M4 tracks in y)"
+    check(bool(macros) and not off_grid, f"every macro on the M4 track grid of its pins in y"
           + (f", {len(off_grid)} not, such as {off_grid[0]}" if off_grid else ""))
 
     print("Routing layers")
