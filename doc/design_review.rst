@@ -6,8 +6,9 @@ the requirements and the plan, and who worked concrete cases through it step
 by step to show each fault with a failing case. The plan was then fixed, and
 the specification describes the fixed design.
 
-Findings R1 to R12 come from the first review, and C1 to C6 from a second
-review of the plan.
+Findings R1 to R12 come from the first review, C1 to C6 from a second review
+of the plan, and J1 to J8 from the review of the clock mux join change after
+the RTL freeze (Clock mux join review).
 
 .. list-table::
    :header-rows: 1
@@ -85,11 +86,12 @@ review of the plan.
      - A 350 ps minimum pulse width on ``core_clk`` in the functional
        constraints, cells with balanced rise and fall in the mux and tree,
        and the pulse width measured at every corner. Not yet met as built:
-       the OR3x2 that joins the legs falls about 16 ps slower than it rises,
-       and the low pulse at the pins is 327.6 ps at SS in F-high, listed as
-       a miss with the trial fixes in the clock pulse run record.
-     - Sign-off pulse width slack in F-high and F-low, ``make clock-check``
-       at every corner, and ``+test=mode_switch`` on the RTL and
+       the NOR3 and inverter join took the OR3x2's 16 ps lag away, but the
+       buffer tree's own lag differs by about 5 ps between SS and TT, and
+       the narrowest pulse is 348.5 ps at SS and 343.9 ps at FF (clock
+       mux join review, J1 and J2), listed as a miss.
+     - ``make clock-check`` at every corner, which alone measures the 350
+       ps target, and ``+test=mode_switch`` on the RTL and
        ``make modeswitch-netlist`` on the routed netlist
    * - R7. The floorplan table does not fit
      - At five lanes three stacked fail logs need 252 um against 218 um. At
@@ -113,7 +115,9 @@ review of the plan.
        OR3. Mux and clock buffers are SLVT, the trunk is double-width on M6
        and M7, and each segment has a budget (60, 60, 150 and 80 ps, with 30
        ps of margin). Not yet met as built: the trunk routes at double
-       spacing only, and insertion is 420.4 ps at SS, listed as a miss.
+       spacing only, and the tree builder's 11 to 19 stages give 380.2 ps
+       at SS in F-high and 381.8 ps in F-low on the released layout
+       (363.6 to 397.9 ps over the closure runs), listed as a miss.
      - ``make clock-check`` at SS, TT and FF in both rate modes on the
        routed layout
    * - R9. Case analysis leaves the mux untimed in the flow
@@ -122,7 +126,9 @@ review of the plan.
        sign-off counts.
      - minor
      - Case analysis of 0 on the unselected leg only. The flow leaves the
-       live enables and ``scan_en`` free.
+       live enables free. ``scan_en`` is held at 0 in the functional modes
+       in the flow as in sign-off, and shift paths are repaired in the
+       same session as the functional ones.
      - The early sign-off run in CI, and the insertion script
    * - R10. A ring byte just after the ring reset is lost
      - Bytes that arrived during the synchronous release were dropped, and
@@ -214,3 +220,93 @@ owed words and receives none is slow, whatever the other lanes do, and a lane
 that is owed nothing cannot time out, so a common pause in the stimulus still
 disables no lane. For the same reason the late rule now takes only the empty
 lanes that are owed words.
+
+Clock mux join review
+---------------------
+
+The change that joins the mux legs in a NOR3x2 and a CKINVDCx8 in place of
+the OR3x2, and feeds each PLL leg's clock gate straight from its port, was
+reviewed in the same way before it was built, by a reviewer who had no part
+in it and was given the requirements and the change. The cases were worked
+on a routed layout of the change with its extracted parasitics at SS, TT and
+FF, on the SLVT Liberty tables of the join cells, and in a simulation of the
+mux with the kit cell models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - J1. The low pulse is missed at every corner, by most at TT and FF
+     - In F-high the narrowest low pulse was 346.7 ps at SS and 343.6 ps at
+       TT and FF, while the timer's own pulse-width check on ``core_clk``
+       listed no violator.
+     - serious
+     - The miss is listed with its figures at every corner, and only the
+       clock check is named as covering the 350 ps target (R6).
+     - ``make clock-check`` at SS, TT and FF in both rate modes
+   * - J2. The join moves the margin to the high pulse, and the tree's slew
+       spends the rest
+     - NOR3x2 and CKINVDCx8 fall 2.6 to 4.3 ps earlier than they rise. Tree
+       inputs at 80 to 93 ps of slew added 4 to 6 ps of fall lag each, and
+       the lag spread over the pins by 10.1 ps at SS, against the 9.2 ps
+       that two 350 ps phases leave in 709.2 ps.
+     - serious
+     - Worked in the closure runs (clock pulse run record). Leaving the
+       macro clock pins on the tree brought the spread to 8.7 ps at SS, but
+       the tree's lag is about 5 ps larger at TT and FF than at SS, so no
+       join meets all corners; a tree of matched inverter pairs is the next
+       attempt. Listed as a miss.
+     - ``make clock-check`` at every corner
+   * - J3. The pulse width rests on the PLL pins' slew, which was not stated
+     - With the constraints' BUFx4 driver the leg gates see 31 ps at SS and
+       shift the fall by 1.0 ps. A 60 ps edge at the pin would shift it by
+       4.3 ps.
+     - minor
+     - Pectolite-SDE integration notes state the edge that the figures
+       assume at both PLL pins.
+     - The clock check with the constraints' driver
+   * - J4. Gate enable timing after the port feed holds
+     - The gating check on ``u_leg_a_icg`` has 228.5 ps of setup and
+       363.7 ps of hold slack at SS.
+     - none
+     - No fault found.
+     - The gating checks in both rate modes
+   * - J5. Case analysis and the generated clock hold
+     - ``ref_name =~ CKINVDC*`` finds exactly one cell in ``u_clock_mux*``,
+       synthesized and routed, and ``core_clk`` has the sense of ``pll_a``.
+       No arrival reaches the unused NOR3 inputs in either rate mode.
+     - none
+     - No fault found. The inverter's do-not-touch flag keeps repair from
+       swapping it.
+     - The early sign-off run, which fails on a constraint that matches
+       nothing
+   * - J6. With the kit's own Liberty the scan leg passes no rising edge
+     - In scan shift the scan leg's enable is held at 1, and the kit's SEQ
+       Liberty then passes only the fall through the gate, so a timer
+       reading it finds no clock at the core registers.
+     - minor
+     - None in the RTL. Sign-off and the flow both time the edge, and the
+       hand-off views time the block as a whole, so no integrator's timer
+       reads the gate. The scan leg as an AND2 of ``scan_clk`` and
+       ``scan_mode`` would remove the dependence.
+     - Sign-off's scan_shift slack on the routed layout
+   * - J7. The hand-over with a held select holds
+     - 20 seeds of 1000 select changes each way, a quarter of them pulses of
+       0.5 to 5 ns, never opened both gates, cut a leg pulse or produced a
+       ``core_clk`` pulse under 354.6 ps.
+     - none
+     - No fault found.
+     - ``+test=mode_switch`` and ``make modeswitch-netlist``
+   * - J8. ``core_clk_out`` is driven from a leaf, not from the clock root
+     - Its driver takes a register leaf net, so its edge leaves about
+       366 ps after ``pll_a_clk`` at SS, while the documents said it came
+       from the clock root.
+     - minor
+     - The specification and the integration notes now say so and give the
+       delay from each PLL pin.
+     - The integration figures read from the routed layout

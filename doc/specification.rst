@@ -543,32 +543,59 @@ Layer  Direction                 Width  Pitch  Extent
 =====  ========================  =====  =====  ==============================
 M1     Rails along the rows      0.018  row    Every row
 M2     Rails along the rows      0.018  row    Every row
-M5     Vertical straps           0.12   5.4    Whole core
+M5     Vertical straps           0.12   2.7    Whole core
+M5     Vertical straps           0.12   1.08   Over each FIFO macro
 M6     Horizontal straps         0.288  5.4    Whole core
-M7     Vertical straps           0.544  21.6   Whole core
-M8     Horizontal mesh           1.6    21.6   Whole core
-M9     Vertical mesh             1.6    21.6   Whole core, the supply pins
+M6     Horizontal straps         0.288  1.35   Over each FIFO macro
+M7     Vertical straps           0.544  10.8   Whole core
+M7     Vertical straps           0.544  2.7    Over each FIFO macro
+M8     Horizontal mesh           2.0    6.0    Whole core
+M9     Vertical mesh             2.0    7.2    Whole core, the supply pins
 =====  ========================  =====  =====  ==============================
 
-M6 and M8 both run horizontally, so they cannot be joined without straps on
-M7. The M7 straps are kept to the mesh pitch, because M7 is the top signal
-layer and carries the buses that cross the macros. The via arrays from M6 to
-M7 and from M8 to M9 use a cut pitch of 0.078 and 0.114 um, because the
-default arrays break the cut spacing rules there. Each macro's M4 supply pins
-are joined to the M5 straps over it, inside a halo of 1.08 um. The keep-out
-holds no straps on any layer, because it is obstructed on every routing
-layer and its rows are cut away. The M9 straps west of the keep-out's east
-edge start above it.
+M8 and M9 carry no signals, so their straps have the largest width that the
+rules allow, 2 um, at close to the least spacing. The M9 pitch divides the
+43.2 um pitch of the supply points, so that every point lies on a strap of
+its net. M6 and M8 both run horizontally and are joined by the M7 straps.
+The M5 straps stand 2.7 um apart, because each cell's current runs along
+the 0.018 um rails to the nearest strap. Beside a macro the rows end at the
+halo, which holds no core straps, and at a pitch of 5.4 um the large clock
+buffers at those row ends drew their current over up to 4 um of rail.
+
+Each FIFO macro (``fakeregfile_64x64``) draws about 14 mA on each rail
+through 18 M4 pins, so it has a grid of its own from M5 to M7, which replaces
+the core straps over the macro and its 1.08 um halo. The other macros' M4
+supply pins are joined to the core's M5 straps over them, inside the same
+halo. The via arrays from M6 to M7 and from M8 to M9 use a cut pitch of
+0.078 and 0.114 um, because the default arrays break the cut spacing rules
+there. The keep-out holds no straps on any layer, because it is obstructed on
+every routing layer and its rows are cut away. The M9 straps west of the
+keep-out's east edge start above it.
+
+The straps take part of the signal tracks of M5 and M7, counted as the
+length of track that a least-width wire cannot use:
+
+=====  ================  =============
+Layer  Track length      Former grid
+=====  ================  =============
+M5     17.1%             8.2%
+M7     13.5%             6.5%
+=====  ================  =============
 
 Static IR drop must stay within 3% of the supply on each rail. The analysis
-assumes 2.5 mW for each macro and takes the logic's activity from the workload
-run. The grid is fed at chip-level connection points on the M9 straps, not
-along each strap. There are 29 points on ``VDD`` and 25 on ``VSS``, on every
-other M9 strap of each net and 43.2 um apart along it, with the ``VSS``
-points 21.6 um along the straps from the ``VDD`` points. They are listed in
+assumes 2.5 mW for each macro on top of its Liberty power and takes the
+logic's activity from the workload run. That load is at or above the 2.5 mW
+per SRAM macro of the specification, so a grid that meets 3% under it meets
+the specification. The grid is fed at single
+chip-level connection points on the M9 straps, not along each strap. Each
+net's points repeat every 43.2 um in x and y, and the ``VSS`` pattern is
+offset from the ``VDD`` pattern by half that pitch in both axes, on the
+nearest ``VSS`` strap. There are 29 points on each net. They are listed in
 the sign-off configuration and in Pectolite-SDE integration notes, section
-Supplies, together with their status. The chip's drop to those points adds to
-the block's and is budgeted by the chip.
+Supplies. The chip's drop to those points adds to the block's and is
+budgeted by the chip. The routed layout drops 2.38% on ``VDD`` and 1.80% on
+``VSS`` at the most, beside and at the FIFO macros (Static IR drop at the FIFO
+macros).
 
 Clock tree
 ----------
@@ -580,12 +607,14 @@ global placement and are then legalized where they stand. Repair does not
 resize them, because they are chosen for balanced rise and fall.
 
 The tree builder takes the register tree from there with the SLVT buffers
-whose fall is closest to their rise in the SS tables, 1.3 to 2.8 ps later
-(``BUFx6f``, ``BUFx12f`` and ``BUFx16f``, and ``BUFx12f`` at the root). It aims
-at a skew of 30 ps and a slew of 60 ps at SS, with clock wires estimated on M5.
-Each PLL leg's clock gate is then fed straight from its port, because the
-root buffer that the builder puts on the port serves only the control flops.
-The same tree serves both rate modes, which differ only in the mux leg.
+whose fall is closest to their rise in the SS tables (``BUFx6f``,
+``BUFx12f`` and ``BUFx16f``, and ``BUFx12f`` at the root). It aims at a skew
+of 30 ps and a slew of 60 ps at SS, with clock wires estimated on M5. The 23
+macro clock pins stay on the tree while it is built, so the builder balances
+them against the registers. Each PLL leg's clock gate is then fed straight
+from its port, because the root buffer that the builder puts on the port
+serves only the control flops. The same tree serves both rate modes, which
+differ only in the mux leg.
 
 ``scan_clk`` is given to the tree builder as a clock as well, so that the
 scan-only branches into the test clock muxes are balanced against the core
@@ -593,65 +622,75 @@ tree. Without it, the clock mux's synchronizer flops took ``scan_clk`` about
 300 ps ahead of the core tree in scan shift, and every chain link from them
 into a core flop missed hold (Clock tree and hold repair).
 
-The 23 macro clock pins are disconnected while the tree is built, so that the
-builder does not give the macros a tree of their own ahead of the registers.
-Each pin is then hung on the register tree through its own ``BUFx16f``
-beside the nearest leaf buffer, fed from that buffer's input. The buffer
-drives the wire to the macro, so the leaf's parent net carries no long wire.
-A net that clocks only clock gates is not taken as a leaf, because it lies a
-few levels above the registers. The macros therefore sit at the depth of the registers.
-
 After the tree the constraints are read again, so that the port budgets count
-from the mean arrival at the port registers, and setup and hold are repaired
-at the slow and the fast corner, followed by a hold repair in scan shift. The
-trunk (every clock net that feeds only tree buffers) is routed at double
-spacing and the least width. Double width was dropped, because the router
-wrote the wide wires as tapers of the least width (Routing, hold repair on the
-routed layout and hand-off).
+from the mean arrival at the port registers. The trunk (every clock net that
+feeds only tree buffers) is routed at double spacing and the least width.
+Double width was dropped, because the router wrote the wide wires as tapers
+of the least width (Routing, hold repair on the routed layout and hand-off).
 
-``core_clk_out`` is driven from the clock root, and the chip balances it as
-described in Pectolite-SDE integration notes.
+``core_clk_out`` is driven from a leaf net of the register tree, not from the
+clock root, so its edge leaves the block at about the registers' insertion
+delay. Pectolite-SDE integration notes give the delay from each PLL pin.
 
-The tree as built meets neither the skew nor the insertion target of the
-timing budget on placement estimates at SS:
+The tree as built meets skew and misses insertion at SS by 0.2 ps in F-high
+and 1.8 ps in F-low, and the pulse width at every corner (``make clock-check``
+on the released layout, run 7 in the clock pulse run record, F-high):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Result
+     - SS
+     - TT
+     - FF
      - Target
-     - Run record
-   * - Register tree of ``core_clk``
-     - about 1,940 buffers, 11 to 17 stages
-     -
-     - Clock tree and hold repair
-   * - Insertion from ``pll_a_clk`` to the registers, SS, mux included
-     - 372 to 400 ps, by the tree builder
-     - 380 ps
-     - Clock tree and hold repair
-   * - Spread over all clock edges, SS, derates included
-     - about 73 ps, by the timer
+   * - Skew over all ``core_clk`` clock pins
+     - 39.3 ps
+     - 33.3 ps
+     - 33.5 ps
      - 60 ps
-     - Clock tree and hold repair
-   * - Low pulse of ``core_clk`` at the registers, SS
-     - 303 to 306 ps
+   * - Insertion from ``pll_a_clk``, mux included
+     - 380.2 ps
+     - 290.0 ps
+     - 242.4 ps
+     - 380 ps
+   * - Narrowest high pulse
+     - 351.9 ps
+     - 357.9 ps
+     - 358.4 ps
      - 350 ps
-     - Clock tree and hold repair
-   * - Sign-off clocks check, final layout
-     - pass, 27 of 27. Latency 365 ps, skew 65.7 ps, clock-pin slew
-       43.8 ps at TT, port skew 44 ps
-     -
-     - First whole sign-off run
+   * - Narrowest low pulse
+     - 348.5 ps
+     - 344.0 ps
+     - 343.9 ps
+     - 350 ps
 
-Falling edges reach the registers about 45 ps later than rising ones at SS,
-18 ps of it in the ICG and OR3 of the mux, which is what narrows the low
-pulse. The sign-off slack check, pulse width included, passed on the final
-layout, so the pulse figure above, read on placement estimates, is not what
-sign-off measures. The clock check script (``scripts/clock_check.tcl``)
-measures skew, insertion and pulse width for each corner and mode, and the
-run records hold no result of it on the layout that went to sign-off. The
-``pll_b`` leg (F-low) has not been recorded separately.
+Each buffer stage delays the fall by 0.2 to 1.4 ps more than the rise at
+light load and sharp edges, and less, or less than nothing, at heavy load
+at SS, so over 11 to 19 stages the fall lags the rise by about 5 ps more at
+TT and FF than at SS. The NOR3 and inverter join shifts every pin of a corner
+by the same 3 to 4 ps, which cannot bring both corners inside the 4.6 ps
+margin. The clock pulse run record gives the runs, the tables and the next
+attempt.
+
+Timing repair
+-------------
+
+Setup and hold are repaired in one session that holds func_high, func_low
+and scan_shift as modes, each at the slow and the fast corner, after the
+tree, after global route and on the routed layout from extracted wires
+(``flow/repair_modes.tcl``). A hold buffer for a shift path is therefore never
+put where it breaks a functional setup path. Setup repair keeps existing hold
+buffers and leaves the tree's cells alone.
+
+The hold margin is 10 ps at every stage. It covers the difference between
+estimated and extracted wires, which moved hold by up to 6.6 ps between global
+route and the routed layout in run 2, and the difference between one session of two
+corners and sign-off's one corner at a time. The released layout carries
+5,453 hold buffers, against about 28,500 before the chain order and the
+macro clocks changed. Two thirds pad functional paths between gated
+subtrees, whose clocks differ by about 24 ps, and a quarter the 50 ps hold
+time of the macro inputs (Hold buffer census run record).
 
 Estimates
 ---------

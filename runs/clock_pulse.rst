@@ -73,3 +73,156 @@ after the freeze, with this record as its reason, and its routed hold repair
 left func_high and func_low setup at -38.5 ps until the shift-mode repair was
 moved ahead of the functional one. None of these is in the flow yet, and the
 misses stay listed in ``signoff/pending``.
+
+Closure runs
+------------
+
+The flow then changed under the tree: one set of constraints per mode and the
+multi-mode repair (``runs/repair_modes.rst``), and the clock check was found
+to read the previous layout's parasitics when it was run after ``make final``
+alone. It now rebuilds them first and fails on a mismatch, so only the runs
+below, made after that fix or checked with matching parasitics, count. All
+are full builds to the routed layout at eight threads, judged by ``make
+clock-check`` in func_high (func_low meets every pulse with over 170 ps to
+spare). Pulse figures are the narrowest over all clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tree depth
+     - Skew SS
+     - Insertion SS
+     - High / low pulse SS
+     - Low pulse TT
+     - Low pulse FF
+   * - 2
+     - Build C with the multi-mode repair
+     - 11 to 19
+     - 61.4
+     - 406.2
+     - 350.2 / 349.7
+     - 345.3
+     -
+   * - 3
+     - 2, and each design clock gate given its own buffer beside its leaf
+     - 11 to 19
+     - 100.5
+     - 423.0
+     - 347.5 / 349.0
+     - 341.2
+     -
+   * - E1
+     - 2 with a 40 ps slew aim at every level and at the registers
+     - 14 to 22
+     - 58.5
+     - 432.9
+     - 356.5 / 345.0
+     - 345.0
+     -
+   * - E3
+     - 2 with an inverter tree (CKINVDCx8, x12 and x16)
+     - 16 to 30
+     - 85.4 (tree builder)
+     - stopped
+     -
+     -
+     -
+   * - E4
+     - 2 with the macro clock pins left on the tree
+     - 11 to 19
+     - 28.6
+     - 363.6
+     - 351.1 / 349.1
+     - 346.8
+     - 346.5
+   * - E5
+     - 2 with BUFx12f alone
+     - 14 to 23
+     - 54.1
+     - 384.8
+     - 357.3 / 344.0
+     -
+     -
+   * - E6
+     - 2 with BUFx6f and BUFx12f and a 45 ps slew aim at the registers
+     - 12 to 23
+     - 70.1
+     - 423.7
+     - 353.9 / 347.5
+     -
+     -
+   * - 4
+     - E4 with chains stitched by clock net, and a NOR3x1 and CKINVDCx20 join
+       with ``pll_a`` on the NOR3's C input
+     - 13 to 21
+     - 32.4
+     - 385.6
+     - 354.2 / 345.3
+     - 346.0
+     -
+   * - 5
+     - E4 with chains stitched by clock net (committed)
+     - 11 to 19
+     - 33.2
+     - 388.8
+     - 349.0 / 349.7
+     - 345.4
+     -
+   * - 7
+     - 5 with the denser power grid, the shift enable's buffer tree and
+       macros rounded onto the track grid (released)
+     - 11 to 19
+     - 39.3
+     - 380.2
+     - 351.9 / 348.5
+     - 344.0
+     - 343.9
+   * - E7
+     - 5 with sink clusters of at most 40 pins and 40 um
+     - 12 to 19
+     - 35.4
+     - 397.9
+     - 351.2 / 348.9
+     -
+     -
+
+Findings
+--------
+
+Leaving the macro clock pins on the tree (E4) met skew and insertion: the
+tree builder balances them against the registers, while the buffers hung on
+leaf nets after the tree reached the far macros 40 to 60 ps late. Buffering
+each design clock gate beside its leaf (run 3) overloaded the parent nets,
+whose slews reached 176 to 210 ps and took 9 ps of pulse at one stage.
+
+The pulse miss has a cause that no join can mend. The high pulse at a pin is
+half a period plus the lag of its fall behind its rise, so every pin must
+keep that lag between -4.6 and +4.6 ps. From the Liberty tables a BUFx6f,
+BUFx12f or BUFx16f stage delays the fall by 0.2 to 1.4 ps at 10 fF and 20 ps
+of input slew, and by up to 3 to 6 ps at 60 to 80 ps of input slew, while a
+heavily loaded stage at SS pulls it 1 to 2.6 ps earlier. Over 11 to 19 stages
+this gives, in E4, a fall lag between -3.5 and +5.1 ps at SS but +2.8 to
++7.8 ps at TT and +3.7 to +8.1 ps at FF, because at TT and FF the edges are
+sharper and the light-load delay dominates. The join can shift all pins of a
+corner together, but the windows that the three corners leave do not
+overlap: E4 needed a shift of -1.1 to -0.5 ps at SS and -7.4 to -3.2 ps at TT.
+Run 4 tried the join whose shift grows most from SS to TT in the Liberty
+tables (NOR3x1 and CKINVDCx20 with ``pll_a`` on input C, -3.1 ps at SS and
+-7.2 ps at TT), but its tree came two stages deeper on the new placement and
+the SS low pulse fell to 345.3 ps. The inverter tree, which cancels the lag
+stage by stage, came 16 to 30 stages deep from the tree builder and missed
+hold after repair, so it was stopped at the tree step.
+
+The insertion of run 5 (388.8 ps at SS) came from the gated lane FIFO
+branches, 14 stages deep; every register of that tree arrives between 355.6
+and 388.8 ps, 20 ps later than in E4 on a different placement, so the tree
+builder's depth, not one branch, sets it.
+
+The tree of run 5 is the released one, and run 7 is the released layout.
+Skew is met at every corner. Insertion at SS (380.2 ps in F-high and 381.8 ps
+in F-low) and the low pulse at SS, TT and FF stay listed in
+``signoff/pending`` with the figures above. A tree with a fixed trunk of matched inverter pairs to the
+macro columns and the gated lane branches, built by script ahead of the tree
+builder, is the next attempt; it was not made here.

@@ -204,6 +204,57 @@ On that placement 173 of 30,593 links (0.6%) join flops of two clock nets,
 against 17,243 (56.3%) for the strip order. The median link grows from 1.4
 to 1.6 um, and the chains take 91.7 mm of wire against 56.6 mm.
 
+After the closure changes
+-------------------------
+
+Run 5 of the clock pulse run record has the chains stitched by clock net,
+the macro clock pins left on the tree and the repair of all three modes in
+one session (``runs/repair_modes.rst``). ``make hold-census`` on its routed
+layout:
+
+.. code-block:: text
+
+   hold_census: 6425 hold cells, 0 of them delay cells
+   class                               cells  share  links   pins  timed   slack    bare missing margin   skew   hold
+   functional D                         4131  64.3%      -   1577   1577    48.8    13.3     570   1448   24.3    6.4
+   macro fakeram_256x128 data            921  14.3%      -    474    474    31.3    -6.9     336    162   16.5   50.0
+   macro fakeregfile_64x64 data          628   9.8%      -    256    256    36.1    -1.6     155    226    7.8   50.0
+   scan link other leaf                  534   8.3%   5438    495    495    27.6    11.6      18    502    9.3   10.0
+   scan link same leaf                    79   1.2%  24932     80     80    26.9    11.5       0     80    0.9    7.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Layout B (28,542 cells)
+     - Run 5 (6,425 cells)
+     - Cause of what is left
+   * - Scan links
+     - 18,345
+     - 662
+     - Links between leaves (9.3 ps median skew) at the 10 ps margin
+   * - Macro pins
+     - 6,424
+     - 1,619
+     - The macros' 50 ps hold time; the macro clocks now sit at the
+       registers' depth (7.8 to 16.5 ps median skew)
+   * - Functional D
+     - 3,752
+     - 4,131
+     - 24.3 ps median skew between gated subtrees and the 10 ps margin;
+       570 of the 1,577 pins would miss hold without their cells
+   * - Ports and logic
+     - 21
+     - 13
+     -
+
+The chain order removed 96% of the scan link cells and leaving the macros on
+the tree three quarters of the macro cells. The functional class did not
+shrink, because its cause, the skew between gated subtrees, is the tree's.
+Median slack after repair is 27 to 49 ps against the 10 ps margin, because
+cells placed on estimated wires at the tree step stay after extraction; a
+margin of 0 at the early stages was not tried.
+
 Not checked
 -----------
 

@@ -182,3 +182,87 @@ to placement, and the design area with macros from the tree on.
      - 0
      - 0
      - `clock_pulse.rst`
+   * - Run 1: one set of constraints per mode, repair one mode a session
+     - 5
+     - final
+     - 
+     - 
+     - 
+     - -136.9 (func_low)
+     - 
+     - +27.9
+     - 
+     - 
+     - `repair_modes.rst`
+   * - Run 2: repair of all three modes in one session
+     - 5
+     - final, clock check
+     - 
+     - 
+     - 
+     - +35.5
+     - 0
+     - +10.8
+     - 
+     - 0
+     - `repair_modes.rst`, `clock_pulse.rst`
+   * - Run 3: a buffer of its own for each design clock gate
+     - 5
+     - final, clock check
+     - 
+     - 
+     - 
+     - +42.1
+     - 0
+     - +8.1
+     - 
+     - 0
+     - `clock_pulse.rst`
+   * - E1 to E7: tree variants (scratch)
+     - 5
+     - final, clock check
+     - 
+     - 
+     - 
+     - +17 to +47
+     - 0
+     - +10 to +11
+     - 
+     - 0
+     - `clock_pulse.rst`
+   * - Run 4: macros on the tree, chains by clock net, NOR3x1 join
+     - 5
+     - final, clock check
+     - 
+     - 
+     - 
+     - +41.1
+     - 0
+     - +12.1
+     - 
+     - 0
+     - `clock_pulse.rst`, `hold_buffers.rst`
+   * - Run 5: macros on the tree, chains by clock net
+     - 5
+     - final, clock check, hold census
+     - 
+     - 
+     - 
+     - +47.5
+     - 0
+     - +11.6
+     - 
+     - 0
+     - `clock_pulse.rst`, `hold_buffers.rst`
+   * - Denser power grid, single feed points (scratch, 5 threads)
+     - 5
+     - final, power, IR, DRC, LVS
+     - 
+     - 
+     - 
+     - +41.5
+     - 0
+     - +11.0
+     - 148 (139 on M6)
+     - 0
+     - `ir_drop.rst`
