@@ -200,12 +200,13 @@ ci-early: $(BUILD)/placed.def
 
 ci-floorplan: check check-cases check-views-case
 
-# Whole sign-off: every stage, the sign-off command and the project's own
-# checks, which run even when the sign-off command fails
+# Whole sign-off: every stage, the sign-off command, which writes its figures
+# to runs/signoff.csv, and the project's own checks, which run even when the
+# sign-off command fails
 .PHONY: signoff
 signoff: all
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
