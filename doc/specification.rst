@@ -370,8 +370,10 @@ Scan and clock gating
 ---------------------
 
 All flops are clocked by ``scan_clk`` in scan mode, through the core clock
-mux's third leg and the two test clock muxes. There are 16 scan chains,
-balanced by length. Each chain stays within one clock domain, so no lockup
+mux's third leg and the two test clock muxes. There are 16 scan chains: one
+for the fill domain (494 flops), one for the ring domain (70 flops) and
+fourteen of about 2,147 flops for the core. Each chain stays within one clock
+domain, so no lockup
 latch is needed, except where the clock mux's synchronizer flops join a chain.
 Flops are swapped for ``SDFH`` scan flops after the floorplan and stitched
 after global placement, grouped by clock net and ordered by location within

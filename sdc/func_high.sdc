@@ -115,11 +115,3 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # feedback from pll_b is constant here, because the pll_b leg is held off.
 set_max_delay 709.2 -ignore_clock_latency -from [get_clocks pll_a] -to [get_clocks pll_b]
 set_false_path -hold -from [get_clocks pll_a] -to [get_clocks pll_b]
-
-# The pll_b leg's synchronizer flops reach core flops, and core flops reach
-# them, only through scan links, which scan_en = 0 leaves unused. Bound them
-# as the other crossings, because pll_b and core_clk are asynchronous here.
-set_max_delay 709.2 -ignore_clock_latency -from [get_clocks pll_b] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks pll_b] -to [get_clocks core_clk]
-set_max_delay 709.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pll_b]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pll_b]

@@ -117,11 +117,3 @@ set_max_delay 709.2 -ignore_clock_latency -from [get_clocks pll_a] -to [get_cloc
 set_false_path -hold -from [get_clocks pll_a] -to [get_clocks pll_b]
 set_max_delay 709.2 -ignore_clock_latency -from [get_clocks pll_b] -to [get_clocks pll_a]
 set_false_path -hold -from [get_clocks pll_b] -to [get_clocks pll_a]
-
-# The pll_a control flops of the mux reach core flops, and core flops reach
-# them, only through scan links, which scan_en = 0 leaves unused. Bound them
-# as the other crossings, because pll_a and core_clk are asynchronous here.
-set_max_delay 709.2 -ignore_clock_latency -from [get_clocks pll_a] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks pll_a] -to [get_clocks core_clk]
-set_max_delay 709.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pll_a]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pll_a]
