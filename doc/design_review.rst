@@ -88,7 +88,7 @@ the RTL freeze (Clock mux join review).
        and the pulse width measured at every corner. Not yet met as built:
        the NOR3 and inverter join took the OR3x2's 16 ps lag away, but the
        buffer tree's own lag differs by about 5 ps between SS and TT, and
-       the narrowest pulse is 348.5 ps at SS and 343.9 ps at FF (clock
+       the narrowest pulse is 349.2 ps at SS and 341.6 ps at FF (clock
        mux join review, J1 and J2), listed as a miss.
      - ``make clock-check`` at every corner, which alone measures the 350
        ps target, and ``+test=mode_switch`` on the RTL and
@@ -115,8 +115,8 @@ the RTL freeze (Clock mux join review).
        OR3. Mux and clock buffers are SLVT, the trunk is double-width on M6
        and M7, and each segment has a budget (60, 60, 150 and 80 ps, with 30
        ps of margin). Not yet met as built: the trunk routes at double
-       spacing only, and the tree builder's 11 to 19 stages give 380.2 ps
-       at SS in F-high and 381.8 ps in F-low on the released layout
+       spacing only, and the tree builder's 11 to 19 stages give 395.5 ps
+       at SS in F-high and 397.1 ps in F-low on the released layout
        (363.6 to 397.9 ps over the closure runs), listed as a miss.
      - ``make clock-check`` at SS, TT and FF in both rate modes on the
        routed layout
@@ -304,7 +304,7 @@ mux with the kit cell models.
      - ``+test=mode_switch`` and ``make modeswitch-netlist``
    * - J8. ``core_clk_out`` is driven from a leaf, not from the clock root
      - Its driver takes a register leaf net, so its edge leaves about
-       366 ps after ``pll_a_clk`` at SS, while the documents said it came
+       397 ps after ``pll_a_clk`` at SS, while the documents said it came
        from the clock root.
      - minor
      - The specification and the integration notes now say so and give the

@@ -634,9 +634,9 @@ of the least width (Routing, hold repair on the routed layout and hand-off).
 clock root, so its edge leaves the block at about the registers' insertion
 delay. Pectolite-SDE integration notes give the delay from each PLL pin.
 
-The tree as built meets skew and misses insertion at SS by 0.2 ps in F-high
-and 1.8 ps in F-low, and the pulse width at every corner (``make clock-check``
-on the released layout, run 7 in the clock pulse run record, F-high):
+The tree as built meets skew and misses insertion at SS by 15.5 ps in F-high
+and 17.1 ps in F-low, and the pulse width at every corner (``make clock-check``
+on the released layout of ``ec6657b``, F-high):
 
 .. list-table::
    :header-rows: 1
@@ -647,24 +647,24 @@ on the released layout, run 7 in the clock pulse run record, F-high):
      - FF
      - Target
    * - Skew over all ``core_clk`` clock pins
-     - 39.3 ps
-     - 33.3 ps
-     - 33.5 ps
+     - 27.7 ps
+     - 28.7 ps
+     - 29.7 ps
      - 60 ps
    * - Insertion from ``pll_a_clk``, mux included
-     - 380.2 ps
-     - 290.0 ps
-     - 242.4 ps
+     - 395.5 ps
+     - 301.6 ps
+     - 252.8 ps
      - 380 ps
    * - Narrowest high pulse
-     - 351.9 ps
-     - 357.9 ps
-     - 358.4 ps
+     - 352.2 ps
+     - 359.0 ps
+     - 360.0 ps
      - 350 ps
    * - Narrowest low pulse
-     - 348.5 ps
-     - 344.0 ps
-     - 343.9 ps
+     - 349.2 ps
+     - 342.9 ps
+     - 341.6 ps
      - 350 ps
 
 Each buffer stage delays the fall by 0.2 to 1.4 ps more than the rise at
@@ -689,7 +689,7 @@ The hold margin is 10 ps at every stage. It covers the difference between
 estimated and extracted wires, which moved hold by up to 6.6 ps between global
 route and the routed layout in run 2, and the difference between one session of two
 corners and sign-off's one corner at a time. The released layout carries
-5,453 hold buffers, against about 28,500 before the chain order and the
+5,998 hold buffers, against about 28,500 before the chain order and the
 macro clocks changed. Two thirds pad functional paths between gated
 subtrees, whose clocks differ by about 24 ps, and a quarter the 50 ps hold
 time of the macro inputs (Hold buffer census run record).

@@ -172,13 +172,30 @@ spare). Pulse figures are the narrowest over all clock pins.
      -
    * - 7
      - 5 with the denser power grid, the shift enable's buffer tree and
-       macros rounded onto the track grid (released)
+       macros rounded onto the track grid
      - 11 to 19
      - 39.3
      - 380.2
      - 351.9 / 348.5
      - 344.0
      - 343.9
+   * - 8
+     - 7 with the shift enable tree sized up
+     - 11 to 19
+     - 31.4
+     - 377.9
+     - 352.3 / 349.4
+     - 346.2
+     - 345.1
+   * - Release
+     - ``make signoff`` of ``ec6657b`` from a clean checkout, after the
+       unused crossing bounds were dropped from the constraints
+     - 11 to 19
+     - 27.7
+     - 395.5
+     - 352.2 / 349.2
+     - 342.9
+     - 341.6
    * - E7
      - 5 with sink clusters of at most 40 pins and 40 um
      - 12 to 19
@@ -220,9 +237,12 @@ branches, 14 stages deep; every register of that tree arrives between 355.6
 and 388.8 ps, 20 ps later than in E4 on a different placement, so the tree
 builder's depth, not one branch, sets it.
 
-The tree of run 5 is the released one, and run 7 is the released layout.
-Skew is met at every corner. Insertion at SS (380.2 ps in F-high and 381.8 ps
-in F-low) and the low pulse at SS, TT and FF stay listed in
-``signoff/pending`` with the figures above. A tree with a fixed trunk of matched inverter pairs to the
+The released layout comes from the release run. Skew is met at every
+corner. Insertion at SS met in run 8 (377.9 ps) and missed in the release run
+(395.5 ps in F-high and 397.1 ps in F-low). Its inputs differ from run 8's
+only by eight unused exceptions in the constraints, which synthesis and
+placement also read, so the tree builder's depth on a new placement, not a
+change of the tree's settings, moved it. Insertion and the low pulse at SS, TT and FF stay listed in
+``signoff/pending`` with the release run's figures. A tree with a fixed trunk of matched inverter pairs to the
 macro columns and the gated lane branches, built by script ahead of the tree
 builder, is the next attempt; it was not made here.

@@ -41,9 +41,12 @@ Two causes were found in the paths:
 Fix
 ---
 
-The functional SDCs bound the unselected PLL domain against ``core_clk`` in
+The functional SDCs bounded the unselected PLL domain against ``core_clk`` in
 both directions with ``set_max_delay -ignore_clock_latency`` and a hold false
-path, as every other crossing. ``flow/repair_modes.tcl`` reads func_high,
+path, as every other crossing. Once the chains were stitched by clock net
+(``runs/hold_buffers.rst``), no scan link joined those flops to core flops,
+the whole sign-off run of ``a7e2545`` failed its exceptions check on these
+eight lines alone (they matched no path in any mode), and they were removed. ``flow/repair_modes.tcl`` reads func_high,
 func_low and scan_shift as modes, each at the slow and the fast corner (six
 scenes), and repairs setup, then hold, in one session after the tree, after
 global route and on the routed layout. Setup repair keeps the existing hold

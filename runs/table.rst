@@ -266,3 +266,15 @@ to placement, and the design area with macros from the tree on.
      - 148 (139 on M6)
      - 0
      - `ir_drop.rst`
+   * - Release 1.0: ``make signoff`` of ``ec6657b`` from a clean checkout
+     - 5
+     - final, GDS, views, sign-off, project checks
+     - 72,380
+     - 16,635 logic cells
+     - 
+     - +45.2 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 
+     - 0
+     - `release.rst`

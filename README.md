@@ -9,59 +9,65 @@ responses against expected data and a mask, logging failures per site. It is
 one flat block on ASAP7 with five site lanes and 19 SRAM macros, closed at
 1.41 GHz in three modes (func_high, func_low and scan_shift) on one layout.
 
-![Routed layout](runs/final.png)
+<img src="runs/final.png" alt="Released layout" width="360">
 
-## Status
+## Release 1.0 and status
 
-The design is **not signed off**. The last whole sign-off run gives SIGNOFF
-FAIL with 27 checks passing and one failing: static IR drop (13.6% on VDD and
-10.2% on VSS against 3%, at the FIFO macros under the north edge). The
-project's own clock check also misses two of the specification's clock
-targets (insertion at SS, and the low pulse in func_high). Each miss stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+Release 1.0 is the layout of commit `ec6657b`, built by `make signoff` from a
+clean checkout. The sign-off command gives **SIGNOFF PASS** on it, 27 checks
+passing and the rest with nothing to judge ([runs/release.rst](runs/release.rst)).
+The design is nevertheless **not signed off**, because the project's own clock
+check misses two of the specification's clock targets: the insertion delay at
+SS and the 350 ps low pulse of the core clock at every corner in func_high.
+Both stand in [signoff/pending](signoff/pending) with their figures and cause.
 
-Closed: the RTL (frozen at five lanes), the testbench with its twelve runs,
-coverage and mutants, the constraints of all three modes, synthesis, scan,
-floorplan, power grid, clock tree, routing with no router violation, timing
-in every mode and corner with extracted parasitics, DRC and LVS as the
-sign-off command judges them on ASAP7, equivalence of the routed netlist to
-the RTL, gate-level simulation from random starts, the scan shift through all
-16 chains and the four-state reset simulation.
+Closed: the RTL at five lanes (frozen; the clock mux join was changed after
+the freeze and reviewed), the testbench with its twelve runs, coverage and
+mutants, the constraints of all three modes read alike by the flow, the
+checks and sign-off, synthesis, scan with 16 chains, floorplan, power grid
+and static IR drop, clock tree skew, routing, timing in every mode and
+corner, DRC and LVS as the sign-off command judges them on ASAP7, equivalence
+of the routed netlist to the RTL, gate-level simulation, the scan shift
+through every chain, the four-state reset simulation, the mode switch on the
+routed netlist, the SLVT share, and the hand-off views.
 
-Open: static IR drop, core clock insertion at SS, and the low pulse width in
-func_high. Trial fixes for both, made in scratch builds, are recorded in
-[runs/ir_drop.rst](runs/ir_drop.rst) and
-[runs/clock_pulse.rst](runs/clock_pulse.rst) and are not in the flow yet. The design is flat, so the check of flat timing
-across a hierarchy has nothing to judge.
+Open: core clock insertion at SS (395.5 ps against 380 ps; it moved between
+363.6 and 397.9 ps with placement over the closure runs) and the core clock
+low pulse (349.2, 342.9 and 341.6 ps at SS, TT and FF against 350 ps). The
+buffer tree delays the fall about 5 ps more at TT and FF than at SS, which no
+shift at the mux join covers at every corner
+([runs/clock_pulse.rst](runs/clock_pulse.rst)). One mutant survives that can
+change an output only in a case the interface leaves free
+([runs/mutants.rst](runs/mutants.rst)). The design is flat, so the check of
+flat timing across a hierarchy has nothing to judge.
 
-All figures below come from commit `e54a1f2` (the layout of the second whole
-sign-off run, recorded in [runs/signoff.rst](runs/signoff.rst) and
-[runs/signoff.csv](runs/signoff.csv)), unless a row names another run. SRAM
-timing and power rest on the typical-only macro views, so those figures are
-estimates.
+All figures below come from the release run of commit `ec6657b`, unless a row
+names another run. SRAM timing and power rest on the typical-only macro
+views, so those figures are estimates.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, F-high | 709.2 ps | setup slack +27.7 ps (SS), hold +12.1 ps (FF) | second whole sign-off |
-| Core clock, F-low | 1063.8 ps | setup slack +66.6 ps (SS), hold +12.1 ps (FF) | second whole sign-off |
-| Scan shift | 10 ns | setup +166.0 ps (SS), hold +12.1 ps (FF) | second whole sign-off |
-| Site port budgets | 284 / 425 ps out, 320 / 480 ps in | met (slack and sdc checks pass) | second whole sign-off |
-| Fill and ring budgets | 415 ps, 4 ns | met (slack and sdc checks pass) | second whole sign-off |
+| Core clock, F-high | 709.2 ps | setup slack +45.2 ps (SS), hold +11.0 ps (FF) | sign-off |
+| Core clock, F-low | 1063.8 ps | setup slack +45.2 ps (SS), hold +11.0 ps (FF) | sign-off |
+| Scan shift | 10 ns | setup +356.8 ps (SS), hold +11.0 ps (FF) | sign-off |
+| Site port budgets | 284 / 425 ps out, 320 / 480 ps in | met; port register skew 8.5 ps at SS | sign-off slack, sdc and clocks |
+| Fill and ring budgets | 415 ps, 4 ns | met | sign-off slack and sdc |
 | Payload share per site | at least 937.5 words per 1000 cycles | 937.5 | testbench `+test=workload` |
 | Slot to stimulus port | at most 12 cycles | 10 (assertion in the RTL) | every testbench run |
 | Response port to fail flag | at most 12 cycles after alignment | 6 (assertion in the RTL) | every testbench run |
 | Core clock pulses in a mode switch | at least 350 ps | 354.0 ps (zero-delay RTL and netlist) | `+test=mode_switch`, `make modeswitch-netlist` |
-| Core clock skew | at most 60 ps | 57.3 ps at SS, 50.1 ps at TT, 47.7 ps at FF | `make clock-check` |
-| Core clock insertion, mux included | at most 380 ps | **420.4 ps** at SS, 318.5 ps at TT, 264.1 ps at FF | `make clock-check` |
-| Core clock pulse width at the pins | at least 350 ps | **327.6 ps** low at SS in func_high (328.1 TT, 330.6 FF), 504.0 ps in func_low | `make clock-check` |
-| SLVT share | at most 35% of cells | 6.0% | `make slvt-share` |
-| Starting utilization | 60% | 60% at the outline, 61.6% placed, 63.7% routed | outline script, `make check`, second whole sign-off |
-| Outline | 1.2:1, keep-out 40 x 40 um at the southwest corner | die 266.4 x 222.8 um, keep-out empty | `make check` |
-| Signal routing | M1 to M7 | top signal layer M7 | routing check |
-| Static IR drop | at most 3% per rail | **13.6% VDD, 10.2% VSS** | second whole sign-off |
-| Size | about 85,000 cells planned | 72,249 logic cells at five lanes | second whole sign-off |
+| Core clock skew | at most 60 ps | 27.7 ps at SS, 28.7 ps at TT, 29.7 ps at FF | `make clock-check` |
+| Core clock insertion, mux included | at most 380 ps | **395.5 ps** at SS (397.1 ps in F-low), 301.6 ps at TT, 252.8 ps at FF | `make clock-check` |
+| Core clock pulse width at the pins | at least 350 ps | **349.2 ps** low at SS in F-high (**342.9** TT, **341.6** FF), over 519 ps in F-low | `make clock-check` |
+| SLVT share | at most 35% of cells | 10.9% | `make slvt-share` |
+| Starting utilization | 60% | 60% at the outline, 61.8% placed | `make check` |
+| Outline | 1.2:1, keep-out 40 x 40 um at the southwest corner | die 266.436 x 222.750 um (59,349 um2, goal at most 59,350), keep-out empty | sign-off goals, `make check` |
+| Signal routing | M1 to M7 | top signal layer M7, 0 router violations | sign-off routing |
+| Static IR drop | at most 3% per rail | 2.01% VDD, 1.80% VSS at single feed points 43.2 um apart | sign-off ir |
+| Power | | 181.8 mW at TT under the workload | sign-off power |
+| Size | about 85,000 cells planned | 72,380 cells at five lanes, buffers and ties aside; 5,998 hold buffers besides | sign-off size, `make hold-census` |
 
 ## Using the repository
 
@@ -79,8 +85,9 @@ signoff run signoff/pectolite_sde.toml --only lock,design,bench,mutants,coverage
 
 CI (`.ci/run`) runs it, then the flow at full size through detailed routing
 with the equivalence proof of the routed netlist (`make ci-flow`), early
-sign-off on the placed design (`make ci-early`), and the floorplan and scan
-check with its failing case (`make ci-floorplan`).
+sign-off on the placed design (`make ci-early`), the floorplan, scan and
+abstract checks with their failing cases (`make ci-floorplan`), and the
+dispatcher proof (`make retry-proof`).
 
 | Command | Result |
 |---|---|
@@ -93,6 +100,7 @@ check with its failing case (`make ci-floorplan`).
 | `make check-views-case` | The LEF check on a bad abstract, which it must reject |
 | `make checks` | Equivalence, reset, scan shift and mode switch simulations of the routed netlist, clock and SLVT checks |
 | `make checks-cases` | Each of those checks on a bad input, where it must fail |
+| `make retry-proof` | Proof that the dispatcher's stimulus stage never reads an entry again |
 | `make hold-census` | Hold buffers of the routed layout by the kind of pin they pad, with their slack and clock skew |
 | `make signoff` | Every stage from a clean checkout, the sign-off command and the checks above |
 
