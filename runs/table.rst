@@ -266,6 +266,30 @@ to placement, and the design area with macros from the tree on.
      - 148 (139 on M6)
      - 0
      - `ir_drop.rst`
+   * - Runs 6 to 8: grid, shift enable tree, macro rounding
+     - 5
+     - final, clock check, electrical
+     -
+     -
+     -
+     - +23.9 to +45.2
+     - 0
+     - +11.3 to +11.9
+     -
+     - 0
+     - `clock_pulse.rst`
+   * - ``make signoff`` of ``a7e2545`` (exceptions failed)
+     - 5
+     - final, GDS, views, sign-off
+     -
+     -
+     -
+     - +28.1 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     -
+     - 0
+     - `release.rst`
    * - Release 1.0: ``make signoff`` of ``ec6657b`` from a clean checkout
      - 5
      - final, GDS, views, sign-off, project checks
