@@ -403,3 +403,102 @@ check that showed it and by the trunk's record.
        The check now prints that count, adds any that the timer does not
        list, and has a case with a late read clock.
      - ``make clock-check-case`` (late read clock)
+
+Second trunk review
+-------------------
+
+The plan for a second trunk (Pectolite-SDE specification, section Second
+trunk plan) was reviewed before any build by a reviewer who had no part in
+it and was given the requirements and the plan. The reviewer worked six
+cases with version 11's stage traces, the Liberty tables, the sink list of
+the release 1.1 placement, and timer runs on routed version 11 (func_high,
+SS and FF) and on release 1.1 (scan_shift, FF): the farthest macro clock
+pin at SS, the narrowest pulse at FF, the densest tap, a gated lane FIFO
+branch and a split gate copy, a site port register against the port
+reference, and scan shift hold through the scan leg. Electrical drive and
+equal depth held. The seven findings below were shown. Because S1 and S2
+put the budget out of reach, the plan was corrected and not built, so each
+finding is covered by the corrected figures rather than by a run of the
+trunk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1. Square-law wire delays put the tap 15 path at about 397 ps
+     - Version 11's own wires cost 8.0 ps over 27.3 um and 13.2 ps over
+       32.8 um, where the plan's law gives 3.9 and 6.5 ps. With the measured
+       costs the trunk takes 95.0 ps, not 77.0, and the path 396.9 ps
+       against 375 ps.
+     - serious
+     - The budget is recounted with the measured stage costs. No structure
+       found adds up to 375 ps, so the trunk is not built and release 1.1
+       stays.
+     - The specification's corrected budget table and the run record
+   * - S2. The farthest macro clock pin is 113 um from its tap and loads
+       it like 53 registers
+     - Lane 0's fail log clock pin stands at (60.6, 135.1) um, 41.6 um
+       above the macro centre that the clustering used, outside its
+       cluster's box and 113.4 um from the tap. Its 25 fF pin makes a
+       ``BUFx12f`` leaf take 32.3 ps at SS, against 20 ps. Version 11
+       reached that pin at 423.2 ps.
+     - serious
+     - A further trunk must cluster macros by their pins and give each
+       macro pin a leaf of its own, budgeted as its own row.
+     - The specification's list of faults for any further trunk
+   * - S3. The planned slews cannot hold at the planned stage lengths
+     - In version 11 every two-load branch of 33 um or more left 54 to 67
+       ps of slew. The plan's 52 um second halves of level 1, a 56.9 um
+       level 3 branch and its sub-buffer nets of 111 to 157 um (41 to 44
+       ps at the driver alone) exceed its 45 and 40 ps limits.
+     - serious
+     - Counted in the corrected budget: a sub-buffer level costs 34 to
+       40 ps, which is part of why the budget does not add up.
+     - The corrected budget
+   * - S4. An ``ICGx2`` head cannot meet 28 ps
+     - A copy driving three or four leaf buffers takes 49.3 to 61.4 ps at
+       SS with 82 to 110 ps of slew, so gated registers come 29 to 42 ps
+       after the ungated ones of the same tap at SS and 12 to 18 ps at FF.
+     - serious
+     - A further trunk must use ``ICGx8DC`` heads (24.0 ps at 16 fF) or a
+       matching head for ungated pins. The corrected budget uses the
+       faster head.
+     - The corrected budget
+   * - S5. Site port registers sit about 26 ps before the mean arrival
+     - All 665 site port registers are ungated and 88% of the clock pins
+       are gated, so with S4's heads the mean lies 25.7 ps after them at
+       SS and 16.2 ps at TT, against 15 ps.
+     - serious
+     - Follows S4; matched heads remove it. Release 1.1 keeps sign-off's
+       port skew at 6.1 ps.
+     - Sign-off clocks check on release 1.1
+   * - S6. The pulse table leaves out the first trunk inverter, and buffers
+       below the tap lag more than planned
+     - From the join output to the tap 15 input the lag grows by 4.3, 3.7
+       and 3.4 ps at SS, TT and FF. ``BUFx16f`` and ``BUFx12f`` delay the
+       fall 1.5 to 3.0 ps more than the rise at FF, so three buffers leave
+       an ungated register's low pulse at about 349.6 ps at FF.
+     - serious
+     - The specification now gives these lags. A further trunk must
+       balance the buffers below the tap with an inverting pair.
+     - The specification's list of faults for any further trunk
+   * - S7. Scan shift timing of the core registers, and the test clock mux
+       registers' arrival
+     - In OpenROAD's timer the scan leg's clock gate, whose enable the
+       scan_shift constraints hold at 1, passes no rising edge, so 30,320
+       of 30,646 register clock pins have no scan_clk arrival there. The
+       flow's own timer does pass it: release 1.1's routed scan_shift
+       report puts the clock mux registers at 286.8 ps and a core register
+       at 398.1 ps at SS, 111.3 ps apart, so the plan's statement that
+       they are balanced was wrong.
+     - minor
+     - The plan's statement is withdrawn. Hold across that skew is
+       repaired by the flow and checked by sign-off, which times the core
+       registers in scan_shift. A scan_shift session of OpenROAD's own
+       timer, as the project's scripts may start, does not time them.
+     - Sign-off hold in scan_shift at FF (release 1.1 passes)

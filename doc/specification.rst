@@ -772,12 +772,16 @@ budgets count from a reference that shares only the trunk with them.
 Second trunk plan
 ~~~~~~~~~~~~~~~~~
 
-The first trunk missed insertion for three causes that this plan answers:
-its wires had single-width resistance, its uniform taps reached 29 to 4,392
-clock pins, and its balance pads tracked the branches badly from SS to FF.
+The first trunk missed insertion for three causes that a second trunk was
+to answer: its wires had single-width resistance, its uniform taps reached
+29 to 4,392 clock pins, and its balance pads tracked the branches badly from
+SS to FF. This section gives the plan as it was reviewed, the review's
+corrections, and the outcome: with the stage costs measured on this machine
+the budget does not add up, so the second trunk was not built.
+
 The figures below were measured on routed trunk version 11 (Scripted core
 clock trunk run record) with the sign-off extraction, one corner at a time,
-along the path to tap 15 in the north-east, which carries the latest pin.
+along the path to tap 15 in the north-east, which carries the latest pins.
 
 ======================================================  ========  ========  ========
 Segment of version 11, F-high, each with its wire       SS        TT        FF
@@ -794,168 +798,104 @@ Below the tap output, to the register                   122.6 ps
 
 The register is ``u_ingress.u_dispatch.u_stim_stage.data[249]``, which
 arrives at 421.2 ps at SS; the record's latest pin (431.1 ps) lies on the
-same tap.
+same tap. A ``CKINVDCx16`` costs 8.1 to 13.6 ps in the cell at input slews up
+to 38 ps, and 18.8 ps at 68 ps. Its wire costs 7.8 to 9.7 ps over 40 um to
+one inverter and 8.0 ps over 27 um to the tap, so a stage's wire costs about
+8 ps before its length counts. To two inverters (19 fF of input) the wire
+costs 13.2 ps over 33 um and 18.1 to 19.7 ps over 55 to 66 um, and leaves
+slews of 54 to 85 ps. Wires do not scale with the corner. The tree
+builder's tree of release 1.1 reaches the clock gate of its latest pin 224.6
+ps after the join, about as fast as the trunk reaches its tap (226.1 ps).
 
-A stage of one ``CKINVDCx16`` costs 8.1 to 13.6 ps in the cell at input
-slews up to 38 ps, and 18.8 ps at 68 ps. Its wire costs 7.8 to 9.7 ps over
-40 um to one inverter, 8.0 ps over 27 um to the tap, 13.2 ps over 33 um to
-two inverters and 18.1 to 19.7 ps over 55 to 66 um to two inverters, whose
-slews of 67 to 85 ps then slow the next cell. Wires do not scale with the corner, so a long wire costs as much at FF
-as at SS. Below the tap, the latest pin passes a clock gate whose output
-slew is 62 ps (36.7 ps) and three buffer levels (81.4 ps).
-
-Wire width (cause a)
-^^^^^^^^^^^^^^^^^^^^
+Wire width
+^^^^^^^^^^
 
 The first trunk's rule of twice the width came out at the least width
 because M6 and M7 list only 0.032, 0.16, 0.288, 0.416 and 0.544 um in their
-table of widths: the router writes a width that the table lacks as a taper
-of the least width (its warning DRT-9973). With a rule of 0.16 um on M6 and
-M7, the router kept that width over the whole of each trunk segment and
-tapered only the 13 um near the pins on M2 to M5.
+table of widths, and the router writes a width that the table lacks as a
+taper of the least width. With a rule of 0.16 um on M6 and M7 the router
+kept that width over the whole of each trunk segment, and tapered only 13 um
+near the pins on M2 to M5.
 
 The sign-off extraction, however, takes one resistance for each layer from
 the kit's extraction rules, whose table holds the least width alone. The
 level 1 branch of version 11 extracts at 1,368.7 ohm at the least width and
-1,215.0 ohm at 0.16 um, the difference being the route and not the width,
-and its capacitance rises. No width therefore lowers the trunk's resistance
-as sign-off reads it, and M8 and M9, which carry 2 um supply straps 1.0 and
-1.2 um apart, have no room for a signal at their spacing rule. The second
-trunk is routed at the least width and twice the spacing on M6 and M7, and
-its budget assumes 11.9 ohm/um on M6 and 12.5 ohm/um on M7, as extracted.
-Cause (a) is answered by the stage lengths: no stage drives more than about
-52 um, where version 11 drove up to 65.5 um.
+1,215.0 ohm at 0.16 um, the difference being the route and not the width.
+No width therefore lowers the trunk's resistance as sign-off reads it, and
+M8 and M9, which carry 2 um supply straps 1.0 and 1.2 um apart, have no room
+for a signal at their spacing rule. A trunk is routed at the least width
+and twice the spacing on M6 and M7, at 11.9 ohm/um on M6 and 12.5 ohm/um on
+M7 as extracted.
 
-Taps (cause b)
-^^^^^^^^^^^^^^
-
-The taps stand at the centres of 16 equally loaded clusters. The clock pins
-of the core clock (ungated registers, macro clock pins, the
-``core_clk_out`` driver and every gated register at its own place) are
-halved at their median along the longer side of their box, four times, so
-each cluster holds 1,878 or 1,879 of the 30,062 pins. In the release 1.1
-placement the clusters are 22 to 95 um wide and 29 to 73 um tall, and tap
-15, the farthest from the join, stands at (241.4, 190.3) um.
-
-Below each tap there are at most two buffer levels and one head cell:
-
-* a head is a clock gate copy or a group buffer (``BUFx16f``). Each clock
-  gate is copied once for each 96 of its registers in a cluster, and the
-  copies share the gate's enable and test enable. The ungated pins of a
-  cluster are grouped 96 at most behind a group buffer, so gated and
-  ungated registers pass the same number of cells;
-* the second level is a leaf buffer (``BUFx12f``) for each 24 pins of a
-  head, at their centroid;
-* the first level is a sub-buffer (``BUFx16f``) for each 12 heads of a tap,
-  at their centroid. Every tap has at least one, so all taps have the same
-  depth.
-
-Every register thus passes tap, sub-buffer, head and leaf buffer. The
-release 1.1 placement gives 22 to 61 heads a tap (593 in all, against 170
-clock gates now), 2 to 6 sub-buffers a tap and about 1,500 leaf buffers. The structure is built by script
-and is not given to the tree builder, which builds only the other clocks.
-
-Balance (cause c)
-^^^^^^^^^^^^^^^^^
-
-The H-tree joins the clusters in the order in which they were halved. Each
-node stands on a shortest path between its two children, at the point where
-the wire from it down to every tap is equally long on both sides, so every
-path from the hub to a tap has the same length of wire and the same cells:
-at each node the same inverter drives each branch to the same kind of load.
-There are no pads. The length that placement cannot give where a point is
-moved off a macro is added to the shorter branch by the router
-(``set_net_routing -min_length``), so the balance is made of the same wire
-and inverters as the branches, and tracks them from SS to FF.
-
-In the release 1.1 placement the hub lies at (127.8, 71.1) um, 152 um of
-wire from the join, and each path from the hub to a tap is 232.8 um long.
-Level 1 branches are 100.4 and 103.9 um and level 2 branches up to 80.7 um,
-so both levels carry an inverter at the middle of each branch. Every path
-then has, after the join, five trunk inverters of about 30 um, two at level
-1, two at level 2, one at level 3, one at level 4 and the tap inverter,
-twelve in all, so the clock keeps its sense. Any two paths differ only in
-how the same total length is shared between levels, which the wire's
-square law turns into about 3 ps.
-
-Insertion budget
+Plan as reviewed
 ^^^^^^^^^^^^^^^^
 
-The margin covers what the first trunk showed: 1.3 ps between two
-placements and 2 ps between the tree-stage estimate and extraction, plus
-the 0.6 ps by which the F-low leg is later than the F-high leg (release
-1.1). That is 3.9 ps, rounded up to 5 ps, so the segments may take 375 ps at
-SS. Along the farthest path of the release 1.1 placement (hub, then
-branches of 103.9, 66.3, 26.8 and 35.9 um):
+The plan put 16 taps at the centres of equally loaded clusters: the 30,062
+clock pins of the core clock (gated registers at their own place) halved at
+their median along the longer side of their box four times, 1,878 or 1,879
+pins a tap. Below each tap came a sub-buffer for each 12 heads, a head for
+each 96 pins (a copy of the clock gate, or a ``BUFx16f`` group buffer for
+ungated pins) and a leaf buffer for each 24 pins, so every register passed
+the same four cells. The H-tree joined the clusters in the order of the
+halving, with each node at the point of equal wire length to every tap
+below it, so no pads were needed, and long level 1 and 2 branches carried a
+middle inverter. The plan expected 365.1 ps at SS against a budget of 375 ps
+and a margin of 5 ps (1.3 ps between placements, 2 ps between estimate and
+extraction, and the 0.6 ps by which the F-low leg is later).
 
-===========================================  ========  ========  ==========
-Segment at SS, F-high (F-low 0.6 ps later)   Length    Budget    Expected
-===========================================  ========  ========  ==========
-Port, mux leg and join                                 73 ps     72.5 ps
-Trunk, five inverters                        152 um    79 ps     77.0 ps
-Level 1, two inverters                       103.9 um  54 ps     52.8 ps
-Level 2, two inverters                       66.3 um   36 ps     34.6 ps
-Levels 3 and 4                               62.7 um   35 ps     33.2 ps
-Tap inverter                                           13 ps     12.0 ps
-Sub-buffer, head and leaf buffer, wires                85 ps     83.0 ps
-Margin                                                 5 ps
-Total                                                  380 ps    365.1 ps
-===========================================  ========  ========  ==========
+Review and outcome
+^^^^^^^^^^^^^^^^^^
 
-The expected figures take 11 ps for each inverter at input slews of 45 ps
-or less, version 11's wire delays scaled with the square of the length
-(8.5 ps for 40 um to one inverter, 18.1 ps for 54.6 um to two), and below
-the tap 20 ps a buffer, 28 ps a clock gate with an output slew under 45 ps
-and 15 ps of wire. The budget has 9.9 ps in hand beyond the margin, less
-than one stage. Every input slew on the
-trunk, the H-tree and the sub-buffers is held to 45 ps at SS, which version
-11's level 2 and 3 inverters (67 to 85 ps) did not meet.
+The review (Pectolite-SDE design review, Second trunk review) worked six
+cases through the plan and showed seven faults. With version 11's measured
+wire costs in place of the plan's square law, the path to tap 15 comes to
+about 397 ps before the levels below the tap are corrected:
 
-Pulse budget
-^^^^^^^^^^^^
+===========================================  ========  ==========  ============
+Segment at SS, F-high                        Budget    Plan        Measured
+                                                       estimate    stage costs
+===========================================  ========  ==========  ============
+Port, mux leg and join                       73 ps     72.5 ps     72.5 ps
+Trunk, five inverters, 152 um                79 ps     77.0 ps     95.0 ps
+Level 1, two inverters, 103.9 um             54 ps     52.8 ps     49.2 ps
+Level 2, two inverters, 66.3 um              36 ps     34.6 ps     43.2 ps
+Levels 3 and 4, 62.7 um                      35 ps     33.2 ps     42.0 ps
+Tap inverter                                 13 ps     12.0 ps     12.0 ps
+Sub-buffer, head and leaf buffer, wires      85 ps     83.0 ps     83.0 ps
+Margin                                       5 ps
+Total                                        380 ps    365.1 ps    396.9 ps
+===========================================  ========  ==========  ============
 
-Every clock pin's fall may lag its rise by at most 4.6 ps either way at SS,
-TT and FF. Along the deepest path:
+Below the tap the plan is short too. A copy of the design's ``ICGx2`` clock
+gate driving three or four leaf buffers takes 49.3 to 61.4 ps at SS with 82
+to 110 ps of output slew (Liberty, at the geometry of the release 1.1
+placement), against the 28 ps planned, and a sub-buffer that drives 11 or 12
+heads over 111 to 157 um of wire has 41 to 44 ps of slew at its own output.
 
-=============================================  ===================  ==============
-Segment                                        Measured (v11)       Budget
-=============================================  ===================  ==============
-Join output                                    -3.2, -2.6, -2.8 ps  as measured
-Trunk and H-tree to the tap input (nine        +2.1, +1.5, +2.2 ps
-inverters)
-Tap inverter                                   -1.6 ps at SS
-Trunk, H-tree and tap inverter (six pairs)     +0.5 ps at SS        -1.0 to +1.5 ps
-Sub-buffer, head and leaf buffer                                    -0.4 to +3.3 ps
-At a clock pin                                                      -4.6 to +4.6 ps
-=============================================  ===================  ==============
+The cheapest structure that the measured figures allow takes version 11's
+ten inverters to a tap output (226.1 ps after the join, about 221 ps with a
+lighter tap) and below it only a head of ``ICGx8DC`` or ``BUFx16f`` and a
+leaf buffer with their wires (about 70 ps). That adds up to about 364 ps
+only if each tap drives all its heads directly, and the 22 to 61 heads of a
+cluster do not allow that at 45 ps of slew. A sub-buffer level costs about
+34 to 40 ps with its wire, and a fifth H-tree level 18 to 32 ps (version
+11's levels 3 and 4), which brings the total to about 382 to 404 ps. No
+structure found here adds up to the 375 ps that the margin leaves, so the
+second trunk was not built.
 
-The measured lags are at SS, TT and FF, counted as the fall's delay less
-the rise's behind the port. A pair cancels only where both
-inverters see the same input slew, hence the 45 ps limit. A buffer at light
-load adds 0.2 to 1.8 ps, and a clock gate adds -3 to +1 ps as its output
-slew goes from 60 to 30 ps, so each head drives at most four leaf buffers.
-With the join's lags the budget leaves every pin at -4.6 to +1.6 ps at SS,
--4.0 to +2.2 ps at TT and -4.2 to +2.0 ps at FF.
+The review also showed faults that any further trunk must answer:
 
-Port registers, clock gates and scan shift
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The site port registers are ordinary sinks of their clusters, so their clock
-path has the same cells as the mean that their budgets count from. Each
-must arrive within 15 ps of the mean register arrival at every corner,
-half of the 30 ps that sign-off allows port registers on this kit, so that
-the site input window is not spent on clock variation (review finding T3).
-Every clock gate's clock pin sees at most 40 ps of slew at SS (T5): a
-sub-buffer drives at most 12 heads, placed at the centroid of their loads.
-In scan shift the core clock comes through the mux's scan leg into the same
-join, and the test clock muxes of the fill, ring and mux registers keep the
-tree builder's ``scan_clk`` tree, balanced against the new core tree as in
-release 1.1. Hold buffers that no mode needs are removed before the last
-setup repair (T4).
-
-If the built trunk misses insertion, the record gives the segment that took
-more than its budget. This is the fourth attempt at insertion and the low
-pulse, after the tree builder's tree, its tuning and the first trunk.
+* the macro clock pins stand at the macros' top-left corners (lane 0's fail
+  log pin is 41.6 um above the macro's centre and 113.4 um from its
+  cluster's tap), and each has 25 fF of input, the load of 53 register
+  clock pins;
+* the 665 site port registers are all ungated, while 88% of the clock pins
+  are gated, so with a slower gated head the mean arrival that the port
+  budgets count from lies about 26 ps after them at SS;
+* buffers below the tap delay the fall 1.5 to 3.0 ps more than the rise at
+  FF, so three of them in a row leave an ungated register's low pulse at
+  about 349.6 ps, and the first trunk inverter adds +2.2, +1.5 and +1.2 ps of
+  lag at SS, TT and FF, which the plan's pulse table left out.
 
 Global route
 ------------
