@@ -264,3 +264,103 @@ with the tree builder's own tree in run 5 (Hold buffer census).
 Not checked: the trunk versions were not run through sign-off, the
 equivalence proof or the gate-level simulations, so the split clock gates
 were not proven there, and no version was checked at global route.
+
+Second trunk
+------------
+
+A second trunk was planned against the three causes above (Pectolite-SDE
+specification, section Second trunk plan) and reviewed before any build
+(Pectolite-SDE design review, Second trunk review). Two runs decided its
+wires, and the review's runs decided its budget. It was not built.
+
+Router probe. Version 11's global route was routed again with the trunk's
+rule set to 0.16 um on M6 and M7, a width that the layers' table lists. The
+router kept it over every trunk segment and tapered 229 um near the pins on
+M2 to M5, where version 11's route wrote 1,605 um of rule wire as taper:
+
+.. code-block:: text
+
+   [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 keep the least width and are written as taper, ...
+   [INFO DRT-9922] 229 um of the wire of nets with a non-default rule are written as TAPER.
+
+Extraction. Both layouts were extracted as sign-off extracts them (the kit's
+extraction rules, sign-off's via resistances). The rules hold one width for
+each layer's resistance, so the wide wires extract at the same resistance
+per micron:
+
+=========================  ===========  =================
+Trunk net                  Least width  0.16 um on M6, M7
+=========================  ===========  =================
+``clock_trunk_net_0``      725.3 ohm    718.4 ohm
+``clock_trunk_net_2``      659.6 ohm    713.9 ohm
+``clock_tree_net_l1_0``    1,368.7 ohm  1,215.0 ohm
+``clock_tree_net_l2_1``    946.2 ohm    1,022.9 ohm
+``clock_tree_net_l3_0``    727.8 ohm    841.4 ohm
+``clock_tree_net_l4_3``    583.8 ohm    591.6 ohm
+=========================  ===========  =================
+
+The differences follow the routes, which the second run changed. No width
+lowers the trunk's resistance as sign-off reads it.
+
+Budget. The review recounted the plan with version 11's measured stage
+costs (stage traces at SS, TT and FF, and timer runs on version 11 and on
+release 1.1) and put the path to tap 15 at about 397 ps at SS against the
+375 ps that the margin leaves, with the levels below the tap still short.
+The cheapest structure that the measured figures allow comes to about 382 to
+404 ps. The plan therefore stops at the budget, as its own rule says.
+
+========================================  =============  ================
+Figure at SS, F-high                      Release 1.1    Second trunk
+========================================  =============  ================
+Insertion                                 387.2 ps       about 397 ps
+                                          (routed)       (review's count,
+                                                         not built)
+Join output to the last balanced point    224.6 ps       226.1 ps
+                                          (clock gate)   (version 11, tap)
+========================================  =============  ================
+
+A draft of the second trunk's scripts was run once on the release 1.1
+placement outside the flow, before the review, to see where its nodes fell.
+Its hub stood 183.9 um of trunk from the join and 212.5 um of wire from
+every tap, so the path to the north-east taps was 396 um. Nothing below it
+was judged, and the draft is not in the flow.
+
+Four attempts
+-------------
+
+Four different clock structures have now missed the insertion and low
+pulse targets. Each run below is the best routed figure of its structure,
+or the second trunk's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Best insertion at SS
+     - Best low pulse SS / TT / FF
+     - What it showed
+   * - The tree builder's tree with an OR3 join (first whole sign-off run,
+       Core clock pulse width and insertion)
+     - 420.4 ps
+     - 327.6 / 328.1 / 330.6 ps
+     - The OR3 delays its fall 15 to 18 ps more than its rise, and the
+       macro clock buffers at the end of long leaf wires come last
+   * - The same builder with a NOR3 join, chosen buffers, legs fed from
+       their ports and the macro pins on the tree (closure runs, releases
+       1.0 and 1.1)
+     - 363.6 ps (run E4); 387.2 ps released
+     - 349.7 / 346.8 / 346.5 ps (runs 2, E4); 348.4 / 346.0 / 345.2 ps
+       released
+     - Insertion moves 35 ps with placement, and 11 to 19 buffer stages
+       delay the fall about 5 ps more at TT and FF than at SS
+   * - First scripted trunk of matched inverter pairs (versions 1 to 11)
+     - 414.8 ps (version 2, routed)
+     - 349.8 / 351.4 / 351.9 ps (version 11, routed)
+     - Pairs hold insertion within 1.3 ps between placements and meet the
+       TT and FF pulses, but ten inverters and the levels below uneven
+       taps take 431 ps, and the balance pads cost setup
+   * - Second trunk of equally loaded taps (planned, reviewed, not built)
+     - about 397 ps (review's count)
+     - not reached
+     - Wire width cannot lower the extracted resistance, and the measured
+       stage costs leave no structure inside 375 ps

@@ -375,3 +375,28 @@ to placement, and the design area with macros from the tree on.
      - 1 (flow log)
      - 0
      - `release.rst`
+   * - Router probe: trunk version 11's global route routed again with a
+       0.16 um rule on M6 and M7, and extracted as sign-off extracts
+     - 5
+     - detailed route (no timing)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 0
+     - `clock_trunk.rst`
+   * - Second trunk plan, reviewed with version 11's stage costs; not built
+     - 5
+     - plan (insertion about 397 ps at SS by count)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `clock_trunk.rst`

@@ -41,6 +41,15 @@ What changed since release 1.0:
   counts every macro clock pin with a second failing case, and the tree stage
   has its own clock check (`make clock-check-cts`).
 
+After release 1.1 a second trunk of equally loaded taps was planned and
+reviewed, and not built: wider trunk wires extract at the same resistance
+per micron, and with the stage costs measured on version 11 the plan comes
+to about 397 ps at SS, with no structure found inside the 375 ps that the
+margin leaves (specification, section Second trunk plan). Four different
+clock structures have now missed the insertion and low pulse targets
+([runs/clock_trunk.rst](runs/clock_trunk.rst), section Four attempts), so
+release 1.1 stays the released layout and there is no release 1.2.
+
 Closed: the RTL at five lanes (frozen), the testbench with its twelve runs,
 coverage and mutants, the constraints of all three modes read alike by the
 flow, the checks and sign-off, synthesis, scan with 16 chains, floorplan,
@@ -52,9 +61,10 @@ on the routed netlist, the SLVT share, and the hand-off views.
 
 Open: core clock insertion at SS (387.2 ps against 380 ps; 363.6 to 399.2 ps
 over the closure and release runs with the tree builder's tree, 414.8 to
-431.1 ps with the scripted trunk) and the core clock low pulse (348.4, 346.0
-and 345.2 ps at SS, TT and FF against 350 ps;
-[runs/clock_pulse.rst](runs/clock_pulse.rst)). Global route still ends one
+431.1 ps with the scripted trunk, about 397 ps counted for the second trunk)
+and the core clock low pulse (348.4, 346.0 and 345.2 ps at SS, TT and FF
+against 350 ps; [runs/clock_pulse.rst](runs/clock_pulse.rst)), after four
+attempts. Global route still ends one
 track over on one gcell edge, which the detailed router clears. One mutant
 survives that can change an output only in a case the interface leaves free
 ([runs/mutants.rst](runs/mutants.rst)), and one testbench case can take only
