@@ -499,6 +499,9 @@ trunk.
      - minor
      - The plan's statement is withdrawn. Hold across that skew is
        repaired by the flow and checked by sign-off, which times the core
-       registers in scan_shift. A scan_shift session of OpenROAD's own
-       timer, as the project's scripts may start, does not time them.
+       registers in scan_shift. The hand-off's scan_shift constraints are
+       resolved in OpenROAD's timer, so their port reference is the mean
+       over the 326 registers behind the test clock muxes (341.4 ps at SS,
+       at ``u_config.u_ring_node.overrun``), where sign-off's session takes
+       a core register. This is listed in the README and not mended.
      - Sign-off hold in scan_shift at FF (release 1.1 passes)

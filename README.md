@@ -68,8 +68,14 @@ attempts. Global route still ends one
 track over on one gcell edge, which the detailed router clears. One mutant
 survives that can change an output only in a case the interface leaves free
 ([runs/mutants.rst](runs/mutants.rst)), and one testbench case can take only
-one branch ([runs/testbench.rst](runs/testbench.rst)). The design is flat, so
-the check of flat timing across a hierarchy has nothing to judge.
+one branch ([runs/testbench.rst](runs/testbench.rst)). The hand-off's scan_shift
+constraints take their port reference from the 326 registers behind the
+test clock muxes (341.4 ps at SS), because OpenROAD's timer, which resolves
+them, passes no clock through the scan leg's clock gate, while sign-off's own
+session takes a core register as the reference (Pectolite-SDE design
+review, finding S7).
+The design is flat, so the check of flat timing across a hierarchy has
+nothing to judge.
 
 All figures below come from the release run of commit `2a4799b`, unless a row
 names another run. SRAM timing and power rest on the typical-only macro
