@@ -57,25 +57,25 @@ power grid and static IR drop, clock tree skew, routing, timing in every mode
 and corner, DRC and LVS as the sign-off command judges them on ASAP7,
 equivalence of the routed netlist to the RTL, gate-level simulation, the scan
 shift through every chain, the four-state reset simulation, the mode switch
-on the routed netlist, the SLVT share, and the hand-off views.
+on the routed netlist, the SLVT share, and the hand-off views, except the
+scan_shift port reference below.
 
 Open: core clock insertion at SS (387.2 ps against 380 ps; 363.6 to 399.2 ps
 over the closure and release runs with the tree builder's tree, 414.8 to
 431.1 ps with the scripted trunk, about 397 ps counted for the second trunk)
 and the core clock low pulse (348.4, 346.0 and 345.2 ps at SS, TT and FF
 against 350 ps; [runs/clock_pulse.rst](runs/clock_pulse.rst)), after four
-attempts. Global route still ends one
-track over on one gcell edge, which the detailed router clears. One mutant
-survives that can change an output only in a case the interface leaves free
+attempts. Global route still ends one track over on one gcell edge, which
+the detailed router clears. One mutant survives that can change an output
+only in a case the interface leaves free
 ([runs/mutants.rst](runs/mutants.rst)), and one testbench case can take only
-one branch ([runs/testbench.rst](runs/testbench.rst)). The hand-off's scan_shift
-constraints take their port reference from the 326 registers behind the
-test clock muxes (341.4 ps at SS), because OpenROAD's timer, which resolves
-them, passes no clock through the scan leg's clock gate, while sign-off's own
-session takes a core register as the reference (Pectolite-SDE design
-review, finding S7).
-The design is flat, so the check of flat timing across a hierarchy has
-nothing to judge.
+one branch ([runs/testbench.rst](runs/testbench.rst)). The hand-off's
+scan_shift constraints take their port reference from the 326 registers
+behind the test clock muxes (341.4 ps at SS), because OpenROAD's timer,
+which resolves them, passes no clock through the scan leg's clock gate,
+while sign-off's own session takes a core register as the reference
+(Pectolite-SDE design review, finding S7). The design is flat, so the check
+of flat timing across a hierarchy has nothing to judge.
 
 All figures below come from the release run of commit `2a4799b`, unless a row
 names another run. SRAM timing and power rest on the typical-only macro
