@@ -929,6 +929,165 @@ the macro clocks changed. Three fifths pad functional paths between gated
 subtrees, whose clocks differ by about 23 ps, and most of the rest the 50 ps
 hold time of the macro inputs (Hold buffer census run record).
 
+Power
+-----
+
+Release 1.1 draws 181.42 mW at TT on the testbench's workload, as the
+sign-off command's power check measures it: 87.42 mW in the 19 macros'
+Liberty models, 47.50 mW assumed for them (2.5 mW each), 26.37 mW in the
+registers, 9.97 mW in the clock tree buffers and 10.16 mW in all other
+logic (Power run record, section Release 1.1 measurement). This section is
+the plan for release 1.2, derived from that measurement. Release 1.2 keeps
+the testbench, the workload and the sign-off command's power settings of
+release 1.1, so that both are measured alike.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each macro's Liberty model charges 1.345 pJ on every edge of each clock
+pin, enabled or not, so each clock pin draws 3.75 mW at the core clock and
+3.23 mW at the fill clock, and the 23 clock pins draw 84.1 mW. The macros
+are accessed in far fewer cycles: the fail logs in none of the workload, the
+pattern buffers in 37%, the schedule tables in 38 to 41%, the FIFO's read
+port in 31% and its write port in 37%. A clock gate on a macro clock pin,
+whose enable is that pin's own access enable, would save the pin's power in
+the cycles in which the enable is low:
+
+=================================  ==========  ============  =============
+Macros                             Clock pin   Enable        Saving mW
+=================================  ==========  ============  =============
+Fail logs (5)                      ``clk``     ``ce_in``     18.73
+Response expected and mask (4)     ``clk``     ``ce_in``     9.41
+Stimulus buffers (2)               ``clk``     ``ce_in``     4.70
+Response schedule (2)              ``clk``     ``ce_in``     4.46
+Stimulus schedule (2)              ``clk``     ``ce_in``     4.65
+Fill FIFO read ports (4)           ``rclk``    ``ren_in``    10.37
+Fill FIFO write ports (4)          ``wclk``    ``wen_in``    8.19
+All                                                          60.50
+=================================  ==========  ============  =============
+
+The wrapper's enable is the macro's chip enable of the same cycle: the macro
+reads or writes at a rising clock edge only if its enable is high before
+that edge. The gate's latch takes the enable while the clock is low and
+passes the next rising edge only if it was high, so the macro gets a clock
+edge in exactly the cycles in which it is accessed, and its enable pin still
+sees the same signal.
+
+What changes at a gated macro's ports:
+
+- Writes: a write needs the enable high, so the gated macro writes in the
+  same cycles, at the same address, with the same data.
+- Reads: with the enable low, the macro model gives undefined read data on
+  the next edge; gated, the macro gets no edge and keeps the last read data.
+  The gated macro is a refinement of the ungated one as long as the design
+  uses read data only in the cycle after an enabled read. The review checks
+  this for each gated macro, and the simulator already gives random read
+  data after an unenabled edge, with which the testbench passes.
+- Enable timing: the enable must also meet the gate's setup at the gate's
+  clock pin. In release 1.1 the macro enables have at least 99 ps of setup
+  slack at SS.
+- Scan: the macros hold no scan flops, so each gate's test enable is tied
+  low. In scan shift a gated macro is clocked only when its enable, driven
+  by shifting flops, happens to be high; shift does not read the macros.
+- Resets: a macro is clocked in reset only if its enable is high there,
+  as it was written or read before. The review checks each reset alone.
+
+Where a gate fits
+~~~~~~~~~~~~~~~~~
+
+The clock figures of release 1.1 must not get worse: insertion at most
+387.8 ps at SS, skew at most 60 ps, and pulses of at least 348.4, 346.0 and
+345.2 ps at SS, TT and FF. The tree builder's result moves with any change
+of placement: with the same settings, the closure and release runs came out
+at 363.6 to 399.2 ps of insertion at SS and 341.6 to 346.5 ps of low pulse
+at FF (Core clock pulse width run record). Trial layouts of all 23 gates
+(Power run record, section Trial layouts) gave:
+
+- with the gates in the netlist from synthesis on, a new placement and tree,
+  393.5 ps and 407.9 ps of insertion at SS, and down to 341.3 ps of low
+  pulse at FF;
+- on release 1.1's placement and tree, each gate in its macro pin's leaf
+  buffer's place: every tree net that was routed again came out slower, and
+  a register reached 390.4 ps;
+- on release 1.1's placement, tree and routes, each gate behind its macro
+  pin's leaf buffer: no register moved, and every pulse and the skew stayed
+  as they were, but each core macro pin arrived 11.4 to 19.4 ps later, up
+  to 398.8 ps at SS.
+
+The gate's own delay is therefore the cost. In release 1.1 the core macro
+clock pins arrive between 362.9 and 385.5 ps at SS, and only the first
+response expected and mask buffers (``u_exp0``, 362.9 ps, and ``u_mask0``,
+363.9 ps) arrive early enough to carry it within the 387.2 ps of the
+latest register. The FIFO write clocks are on the fill clock, whose tree
+the core clock figures do not count. Release 1.2 therefore gates:
+
+=================================  ==========  ===============  ==========
+Macros                             Clock pin   Gate enable      Saving mW
+=================================  ==========  ===============  ==========
+Fill FIFO write ports (4)          ``wclk``    ``write``        8.19
+``u_exp0`` and ``u_mask0``         ``clk``     ``enable``       4.70
+All                                                             12.89
+=================================  ==========  ===============  ==========
+
+The FIFO wrapper gates its write clock, and the pattern buffer wrapper has a
+``GATED`` parameter, set on ``u_exp0`` and ``u_mask0``. The other 17 macro
+clock pins (47.61 mW) wait for a tree that leaves room for a gate's delay
+at the macros.
+
+Layout by ECO
+~~~~~~~~~~~~~
+
+Release 1.2 keeps release 1.1's layout and adds the gates by ECO:
+
+1. The layout's base netlist is synthesized from the RTL with the release
+   1.1 form of the two wrappers (``rtl/base/``), which has no gate. It is
+   the netlist of release 1.1, and the flow builds release 1.1's placement,
+   clock tree and routes from it.
+2. After routing, the gate stage (``flow/macro_gates.tcl``) adds each gate
+   that the netlist synthesized from the RTL has, under the same name
+   (``scripts/macro_gates.py`` lists them and checks their connections).
+   Each gate is put between the macro clock pin and the leaf net that
+   reached it, beside the pin's leaf buffer, so that no net of the tree is
+   routed again. It is the strongest clock gate of the library
+   (``ICGx8DC``), which drives the macro pin with the least delay. Its
+   enable joins the net on the macro's enable pin, and a tie cell beside it
+   ties its test enable low. Only the new cells are legalized and only the
+   changed nets are routed again.
+3. The routed repair then runs as in release 1.1, and the final netlist is
+   proved equal to the RTL.
+
+Measured and not planned
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Register clock gates: most register power is behind the existing gates
+  already (the lane pipeline, the lane FIFO entries, the dispatch stages and
+  the Benes pipelines). Of the flops whose clock runs in every cycle, 2,250
+  in 186 groups load a new value in at most a quarter of the cycles. Gating
+  every group would save at most 3.44 mW (1.9%), but each group has an
+  enable of its own. The largest, the schedule advance copy, would save
+  about 0.70 mW (0.4%) with one gate on its 448 flops. Each such gate is a
+  new branch of the tree, which moves the tree as above, so none is planned.
+- Hold buffers: the 6,421 hold buffers draw 0.92 mW. The hold census puts
+  2,215 of them on pins whose slack would be 0 or more without them in
+  func_high; they draw about 0.32 mW (0.2%). The rest pad functional paths
+  between gated subtrees and the 50 ps hold time of the macro inputs. Not
+  planned.
+- Clock tree: the buffers draw 9.97 mW, 7.63 mW of it in the leaf buffers.
+  Less of it needs fewer or smaller buffers or shorter wires, that is a
+  different tree, and the clock figures must not get worse. Not planned.
+- Threshold voltage mix: leakage is 2.65 mW, of which the standard cells
+  draw 0.20 mW (0.1%). Not planned.
+
+Goal
+~~~~
+
+Release 1.2's power goal is release 1.1's figure less the planned saving,
+with the six gates' own power (about 1.15 uW each, the mean of release
+1.1's 174 clock gates): 181.42 - 12.89 + 0.01 = 168.54 mW. The sign-off
+configuration holds it as the project's own goal on ``power_mw``, at 168.6
+mW. It is 7.1% below release 1.1, against the 5% (172.3 mW) that a release
+needs.
+
 Estimates
 ---------
 

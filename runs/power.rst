@@ -225,3 +225,148 @@ own parasitics) puts 2,215 of them on pins whose slack without them would be
 D pins across 20 to 25 ps of leaf-to-leaf skew (3,802 cells in all, 550
 pins short without them) and the fail log and FIFO macros' data pins, whose
 Liberty hold time is 50 ps (1,180 and 502 cells).
+
+Trial layouts
+-------------
+
+Before the plan was fixed, layouts with clock gates on all 23 macro clock
+pins were built outside the release flow, each with the whole flow at 8
+threads, and judged by the project's clock check at every mode and corner
+(SS, TT and FF, from the flow's extracted parasitics). They show where a
+gate on a macro clock fits. Flow slack is the flow's own report after the
+routed repair, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 12 18
+
+   * - Trial
+     - Insertion SS
+     - Low pulse SS / TT / FF
+     - Skew SS
+     - Setup SS, hold FF
+     - Latest pin
+   * - Release 1.1, for reference
+     - 387.2
+     - 348.4 / 346.0 / 345.2
+     - 24.3
+     - 37.5, 12.5
+     - dispatch stage register
+   * - 1: gates in synthesis, placed freely
+     - 393.5
+     - 349.7 / - / -
+     - 27.0
+     - 24.2, 10.5
+     - lane 0 pipeline register
+   * - 2: as 1, gates held beside their macro pins through global placement
+     - 407.9
+     - 349.6 / 342.8 / 341.3
+     - 41.9
+     - 13.5, 12.5
+     - response control register
+   * - 3: release 1.1's routed layout, each gate (``ICGx2``) in place of
+       the pin's leaf buffer, tree nets above it routed again
+     - 424.8
+     - high pulse 343.3 at SS
+     - 61.4
+     - 43.3, 10.5
+     - ``u_exp1`` macro pin
+   * - 3b: as 3 with ``ICGx8DC``
+     - 390.9
+     - 348.4 / 344.7 / 344.0
+     - 27.6
+     - 24.7, 12.5
+     - ``u_exp1`` macro pin
+   * - 3c: as 3b, the rerouted tree nets held to M6 and M7
+     - 390.4
+     - 348.4 / 345.2 / 344.4
+     - 27.1
+     - 23.9, 12.5
+     - sequencer register
+   * - 4: as 3b, gate clocked one tree level higher
+     - 437.4
+     - 340.0 / 331.5 / 331.6
+     - 93.9
+     - 2.0, 10.3
+     - lane 3 fail log pin
+   * - 5: as 3b, gates added after the tree and before global route
+     - 393.1
+     - 348.5 / 345.1 / 344.2
+     - 29.0
+     - 33.1, 12.7
+     - lane 3 inverse network register
+   * - 6: release 1.1's placement, gates added before the tree
+     - 403.7
+     - 349.8 / 346.4 / 345.7
+     - 31.6
+     - 20.1, 12.6
+     - ``u_tsched0`` macro pin
+   * - 7: release 1.1's routed layout, each gate (``ICGx8DC``) behind the
+       pin's leaf buffer, no tree net routed again
+     - 398.8
+     - 348.4 / 346.0 / 345.2
+     - 35.4
+     - 41.5, 12.5
+     - ``u_tsched1`` macro pin
+
+Trials 1 and 2 show the tree moving with the placement. In trials 3 to 5
+every tree net that was routed again came out slower than the tree
+builder's own route, which was laid on the free M6 and M7 tracks before the
+signal nets. In trial 7 no register moved and every pulse stayed, but each
+core macro pin arrived later by the gate's delay:
+
+=====================  ===========  ===========  ==============
+Macro clock pin        Release 1.1  Trial 7      Change
+=====================  ===========  ===========  ==============
+``u_exp0``             362.9        381.5        +18.6
+``u_mask0``            363.9        383.3        +19.4
+FIFO 1 and 2 read      375.6-376.7  388.1-388.3  +11.4 to +12.7
+``u_rsched1``          375.7        388.5        +12.8
+Stimulus buffers       376.4        389.3-389.7  +12.9 to +13.3
+``u_tsched0``          377.1        389.8        +12.7
+Fail logs              378.2-383.4  391.0-396.4  +12.5 to +14.0
+FIFO 3 and 0 read      378.4-381.9  391.1-395.5  +12.7 to +13.6
+``u_rsched0``          381.2        394.7        +13.5
+Response, second half  382.1-383.3  395.5-396.2  +12.9 to +13.4
+``u_tsched1``          385.5        398.8        +13.3
+=====================  ===========  ===========  ==============
+
+Only ``u_exp0`` and ``u_mask0`` stay within the 387.2 ps of the latest
+register. The gate's delay from the leaf net to a 25 fF macro pin is about
+29 ps at SS for ``ICGx8DC``, the fastest gate of the library at that load;
+weaker gates took 2 to 16 ps more in a timer run on trial 3b.
+
+A further trial took all 23 gates out of the gated netlist before
+placement. Its placement differed from release 1.1's by a median of 26 um
+a cell, because synthesis of the gated RTL numbers and maps the cells
+differently. A base netlist synthesized with the release 1.1 wrappers is
+byte for byte release 1.1's netlist, and the flow builds from it a routed
+layout whose DEF equals release 1.1's.
+
+Trial 8 is the plan's layout: release 1.1's routed layout with gates
+behind the leaf buffers of the four FIFO write clocks and of ``u_exp0`` and
+``u_mask0`` only. Its clock check equals release 1.1's except the skew,
+which is 23.9, 20.9 and 22.6 ps at SS, TT and FF against 24.3, 21.9 and
+23.1 ps. ``u_exp0`` and ``u_mask0`` arrive at 381.6 and 383.0 ps at SS,
+284.9 and 286.2 ps at TT and 233.3 and 234.6 ps at FF. The four FIFO write
+clocks arrive 19 to 20 ps later than in release 1.1 (286.3 to 287.9 ps at
+SS), which widens the fill clock's spread from 6.5 to 21.7 ps at SS and from
+9.3 to 17.5 ps at FF. The flow's slack after the routed repair is 39.9 ps
+of setup at SS in func_high (37.5 in release 1.1) and 12.5 ps of hold at FF
+(12.5). The sign-off command's power check on trial 8 gives 168.58 mW:
+
+=========================  ============  ============  ======
+Class                      Release 1.1   Trial 8       Change
+=========================  ============  ============  ======
+Macros (Liberty)           87.42         74.55         -12.87
+Registers                  26.37         26.38         +0.01
+Clock tree buffers         9.97          9.91          -0.06
+Hold buffers (cells)       0.92 (6,421)  0.97 (6,676)  +0.05
+Clock gates (cells)        0.20 (174)    0.26 (180)    +0.06
+Other logic                9.04          9.03          -0.01
+Total with assumed macros  181.42        168.58        -12.84
+=========================  ============  ============  ======
+
+The gated pins are charged at their gated rate: the check's activity gives
+``u_exp0`` and ``u_mask0`` a clock of 525 MHz against the core clock's
+1,393 MHz. The six ``ICGx8DC`` gates draw 8.8 to 10.6 uW each.
