@@ -505,3 +505,144 @@ trunk.
        at ``u_config.u_ring_node.overrun``), where sign-off's session takes
        a core register. This is listed in the README and not mended.
      - Sign-off hold in scan_shift at FF (release 1.1 passes)
+
+Power recovery review
+---------------------
+
+The power plan (Pectolite-SDE specification, section Power) was reviewed
+before any RTL by a reviewer who had no part in it and was given only the
+specification, the interface and the plan. The reviewer worked a slot
+boundary at each gated macro, a schedule table rewritten during traffic,
+loop ends and buffer swaps, each reset alone in mid-slot and the first
+cycle after it, a rate switch in mid-slot, scan shift and capture through
+the new gates, and the tree's depth and insertion with the added gates,
+and recomputed every figure of the plan. The arithmetic held. The schedule
+rewrite, the loop ends and swaps (the pattern macros have one port, so a
+half is never read and written in one cycle), the rate switch (the old
+clock stops low with the gate's latch open and its enable steady), the ring
+reset, scan (no flop sits behind the new gates) and the FIFO crossing (the
+read side waits at least two core edges for the synchronized pointer) held
+as planned. The eleven findings below were shown, and the plan was
+corrected before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1. The use of ``u_exp0`` and ``u_mask0`` read data cannot be
+       decided from the documents
+     - A slot is read from half 0 and its release is then held. If a
+       register took the read data in a later cycle, a gated macro would
+       give the old word where the ungated one gave an undefined one, and
+       the testbench would no longer see random data there.
+     - low
+     - Checked in the RTL: the central response register loads only on the
+       gated clock of ``flight_valid``, one cycle after ``release_word``,
+       and takes the read data only for a payload release, whose
+       ``read_en`` enabled the read in the cycle before. A trailer release
+       loads zeros. The plan states this.
+     - The RTL of the response control; the locked testbench on the RTL
+       and the routed netlist
+   * - P2. Hold at the gated macros' inputs and the start of their read
+       paths are not planned
+     - Each gated pin's clock comes 11 to 20 ps later, so every input of
+       the six macros loses that much hold against its 50 ps hold time,
+       and the read paths of ``u_exp0`` and ``u_mask0`` start later.
+     - medium
+     - The plan now states it. The routed repair adds hold buffers where
+       needed, and trial 8 needed 255 more (6,676 in all), with the flow's
+       hold slack at FF unchanged at 12.5 ps and its setup slack at SS
+       better (39.9 against 37.5 ps).
+     - Trial 8; the hold census against release 1.1; sign-off timing at
+       every corner
+   * - P3. The power goal has no margin, and the gates' power is taken
+       from the small gates
+     - The goal sat 0.06 mW above the estimate, while six ``ICGx8DC``
+       gates and about 420 more hold buffers would each use that up. The
+       3.75 mW per core pin did not follow from 1.345 pJ at 1.41 GHz.
+     - medium
+     - The plan now takes the gates' power (8.8 to 10.6 uW each) and the
+       added hold buffers (0.05 mW) from trial 8, and the goal becomes
+       168.7 mW. The 3.75 mW comes from the workload's mean core clock,
+       1,393 MHz over its 5,850 ns with the clock mux start. Both halves of
+       the response buffers are accessed 37.2% of the time.
+     - Trial 8's power check; the release's sign-off run
+   * - P4. It cannot be decided whether the power check charges a gated pin
+       at the gated rate
+     - If the check propagated the clock through the gate at the full
+       rate, the saving would not show in the measurement.
+     - medium
+     - Measured: the check's activity gives the gated pins of ``u_exp0``
+       and ``u_mask0`` 525 MHz against 1,393 MHz, and trial 8 draws 12.84
+       mW less than release 1.1.
+     - Trial 8's power check
+   * - P5. The base layout might not be release 1.1's, on whose arrivals
+       the choice of gates rests
+     - Run results move with any change, and ``u_exp0`` and ``u_mask0``
+       have 3.9 to 4.9 ps of room.
+     - medium
+     - The base netlist was seen to equal release 1.1's netlist byte for
+       byte, and the routed base layout's DEF to equal release 1.1's. The
+       base synthesis now stops unless its netlist has release 1.1's
+       SHA-256, so a base that is not release 1.1's never reaches the gate
+       stage. The clock check of each built layout covers the arrivals.
+     - The base netlist's hash check; the clock check
+   * - P6. The criteria leave out the high pulse
+     - A gate at sharp input slew can pull a fall 3 ps early, against 1.6 ps
+       of room above 350 ps at SS.
+     - medium
+     - The high pulses of release 1.1 (351.6, 358.4 and 359.2 ps) are now
+       among the figures that must not get worse. The clock check takes
+       both pulses at every macro pin, and in trial 8 the narrowest are
+       still at registers and equal release 1.1's.
+     - The clock check at SS, TT and FF
+   * - P7. Clock figures are given only at SS and only for the core clock
+     - The fill tree and the TT and FF arrivals are not shown.
+     - low
+     - The plan now gives the gated pins at SS, TT and FF and the fill
+       clock's spread: the four FIFO write clocks arrive 19 to 20 ps later,
+       and the spread of the fill clock's pins grows from 6.5 to 21.7 ps at
+       SS. No limit applies to it, and its timing is signed off with it.
+     - Trial 8; sign-off timing
+   * - P8. An enable with an asynchronous reset term could glitch a gate
+     - A reset asserted just before a rising edge could change the enable
+       inside the latch's setup time.
+     - low
+     - Checked in the RTL: the FIFO write enable is ``capture_valid``, a
+       register with a synchronous clear, and the buffer enables come from
+       core registers with synchronous resets. Neither has an asynchronous
+       term.
+     - The RTL; sign-off timing of the gates' enables
+   * - P9. The tied-low test enable departs from the scan convention
+     - The specification says that every clock gate's test enable is tied
+       to ``scan_en``.
+     - low
+     - Section Scan and clock gating now names the exception and its
+       reason: no flop sits behind a macro gate, so shift needs no forced
+       clock there. The scripts find the gates by their macro pins, not by
+       name. The project has no ATPG run.
+     - The scan shift simulation on the routed netlist
+   * - P10. ECO mechanics
+     - Room beside each leaf buffer, the cell and the enable polarity were
+       not stated.
+     - note
+     - The gate stage legalizes the gate and its tie cell next to the leaf
+       buffer, puts ``ICGx8DC`` in, and joins the enable to the net on the
+       macro's enable pin, which is active high like the gate's. The
+       netlist script checks that net before the stage runs, and the
+       equivalence proof of the routed netlist to the RTL covers it.
+     - The equivalence proof
+   * - P11. The saving depends on the workload
+     - At full fill density the FIFO write ports are active in about 88% of
+       the cycles and save about 1.5 mW, and peak power is almost
+       unchanged. The saving rests on the typical-only macro models.
+     - low
+     - The integration notes give release 1.2's power as a workload figure
+       and keep supply and drop budgets on the ungated figure, and section
+       Estimates lists the saving.
+     - The integration notes

@@ -382,7 +382,9 @@ invert, since ``SDFH`` has only an inverted output.
 
 Clock gates are ``ICGx*`` cells behind a wrapper whose test enable is tied to
 ``scan_en``. They gate each lane, each pattern and schedule write path, and
-the Benes pipelines when they are idle.
+the Benes pipelines when they are idle. The macro clock gates of section
+Power are the exception: their test enables are tied low, because no flop
+sits behind them.
 
 Timing budgets
 --------------
@@ -979,16 +981,25 @@ What changes at a gated macro's ports:
   same cycles, at the same address, with the same data.
 - Reads: with the enable low, the macro model gives undefined read data on
   the next edge; gated, the macro gets no edge and keeps the last read data.
-  The gated macro is a refinement of the ungated one as long as the design
-  uses read data only in the cycle after an enabled read. The review checks
-  this for each gated macro, and the simulator already gives random read
-  data after an unenabled edge, with which the testbench passes.
+  The gated macro is a refinement of the ungated one, because the design
+  uses read data only in the cycle after an enabled read. The FIFO's read
+  port stays ungated. The central response register loads on the gated
+  clock of ``flight_valid``, one cycle after a release, and takes the
+  expected and mask words only after a payload release, whose read enable
+  read them in the cycle before. A trailer release loads zeros.
 - Enable timing: the enable must also meet the gate's setup at the gate's
   clock pin. In release 1.1 the macro enables have at least 99 ps of setup
-  slack at SS.
+  slack at SS. The FIFO write enable is ``capture_valid``, a register with
+  a synchronous clear, and the buffer enables come from core registers with
+  synchronous resets, so no enable changes asynchronously.
+- Macro timing: the gated pin's clock comes later by the gate's delay, so
+  every input of a gated macro loses that much hold against the macro's 50
+  ps hold time, and the read paths of ``u_exp0`` and ``u_mask0`` start
+  later. The routed repair adds the hold buffers that this needs.
 - Scan: the macros hold no scan flops, so each gate's test enable is tied
-  low. In scan shift a gated macro is clocked only when its enable, driven
-  by shifting flops, happens to be high; shift does not read the macros.
+  low, unlike the other clock gates (section Scan and clock gating). In
+  scan shift and capture a gated macro is clocked only when its enable is
+  high, as an ungated macro writes and reads only then.
 - Resets: a macro is clocked in reset only if its enable is high there,
   as it was written or read before. The review checks each reset alone.
 
@@ -996,8 +1007,9 @@ Where a gate fits
 ~~~~~~~~~~~~~~~~~
 
 The clock figures of release 1.1 must not get worse: insertion at most
-387.8 ps at SS, skew at most 60 ps, and pulses of at least 348.4, 346.0 and
-345.2 ps at SS, TT and FF. The tree builder's result moves with any change
+387.8 ps at SS, skew at most 60 ps, low pulses of at least 348.4, 346.0 and
+345.2 ps and high pulses of at least 351.6, 358.4 and 359.2 ps at SS, TT
+and FF, at every register and macro clock pin. The tree builder's result moves with any change
 of placement: with the same settings, the closure and release runs came out
 at 363.6 to 399.2 ps of insertion at SS and 341.6 to 346.5 ps of low pulse
 at FF (Core clock pulse width run record). Trial layouts of all 23 gates
@@ -1034,6 +1046,15 @@ The FIFO wrapper gates its write clock, and the pattern buffer wrapper has a
 clock pins (47.61 mW) wait for a tree that leaves room for a gate's delay
 at the macros.
 
+In trial 8, which is this plan's layout, ``u_exp0`` and ``u_mask0`` arrive
+at 381.6 and 383.0 ps at SS, 284.9 and 286.2 ps at TT and 233.3 and 234.6 ps
+at FF, within the latest register at each corner, and every other clock
+figure equals release 1.1's except the skew, which falls by 0.4 to 1.0 ps.
+The four FIFO write clocks arrive 19 to 20 ps later, which widens the
+spread of the fill clock's pins from 6.5 to 21.7 ps at SS and from 9.3 to
+17.5 ps at FF. No target applies to the fill clock's spread, and its
+timing is signed off with it.
+
 Layout by ECO
 ~~~~~~~~~~~~~
 
@@ -1041,8 +1062,10 @@ Release 1.2 keeps release 1.1's layout and adds the gates by ECO:
 
 1. The layout's base netlist is synthesized from the RTL with the release
    1.1 form of the two wrappers (``rtl/base/``), which has no gate. It is
-   the netlist of release 1.1, and the flow builds release 1.1's placement,
-   clock tree and routes from it.
+   the netlist of release 1.1, byte for byte, and the flow builds release
+   1.1's placement, clock tree and routes from it. The synthesis step stops
+   unless the base netlist has release 1.1's SHA-256
+   (``rtl/base/netlist.sha256``).
 2. After routing, the gate stage (``flow/macro_gates.tcl``) adds each gate
    that the netlist synthesized from the RTL has, under the same name
    (``scripts/macro_gates.py`` lists them and checks their connections).
@@ -1082,11 +1105,13 @@ Goal
 ~~~~
 
 Release 1.2's power goal is release 1.1's figure less the planned saving,
-with the six gates' own power (about 1.15 uW each, the mean of release
-1.1's 174 clock gates): 181.42 - 12.89 + 0.01 = 168.54 mW. The sign-off
-configuration holds it as the project's own goal on ``power_mw``, at 168.6
-mW. It is 7.1% below release 1.1, against the 5% (172.3 mW) that a release
-needs.
+with what trial 8 measured for the six ``ICGx8DC`` gates (0.06 mW) and its
+255 added hold buffers (0.05 mW): 181.42 - 12.89 + 0.06 + 0.05 = 168.64 mW.
+The sign-off configuration holds it as the project's own goal on
+``power_mw``, at 168.7 mW. It is 7.0% below release 1.1, against the 5%
+(172.3 mW) that a release needs. The saving is the workload's: at full fill
+density the FIFO write ports are active in about 88% of the cycles, and
+peak power is almost unchanged.
 
 Estimates
 ---------
@@ -1094,5 +1119,6 @@ Estimates
 The SRAM models are typical only, so all figures that rest on them are
 estimates: the 240 ps derated read, the 420 ps macro read path budget, the
 macro hold delay behind the 13,000 hold buffers, the 2.5 mW per macro in the
-IR-drop analysis, and every slack and clock figure of the run records that
-includes a macro pin.
+IR-drop analysis, the power saving of the macro clock gates, whose models
+charge a full access on every clock edge, and every slack and clock figure
+of the run records that includes a macro pin.
