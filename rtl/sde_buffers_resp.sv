@@ -195,7 +195,12 @@ module sde_buffers_resp (
   assign read0 = read_en && !read_half;
   assign read1 = read_en && read_half;
 
-  sde_ram_256x64 u_exp0 (
+  // The first buffer of each pair is clock gated: the core clock tree
+  // reaches these two macros early enough to carry a gate's delay, and the
+  // second buffers too late (specification, section Power)
+  sde_ram_256x64 #(
+      .GATED (1'b1)
+  ) u_exp0 (
       .clk    (clk),
       .enable (exp_write0 || read0),
       .write  (exp_write0),
@@ -213,7 +218,9 @@ module sde_buffers_resp (
       .rdata  (exp_rdata1)
   );
 
-  sde_ram_256x64 u_mask0 (
+  sde_ram_256x64 #(
+      .GATED (1'b1)
+  ) u_mask0 (
       .clk    (clk),
       .enable (mask_write0 || read0),
       .write  (mask_write0),
