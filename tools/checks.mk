@@ -56,8 +56,9 @@ EQUIV_WALL_S ?= 3600
 EQUIV_NETLIST ?= $(CHECK_WORK)/netlist.v
 EQUIV_CLOCKS := pll_a_clk pll_b_clk fill_clk ring_clk scan_clk
 
-# Synthesize again with the stage records that guide the proof; the same
-# script and inputs give the same netlist as the flow's
+# Synthesize the RTL again with the stage records that guide the proof; the
+# same script and inputs give the same netlist as build/pectolite_sde/synth.v,
+# of which the routed netlist is the base netlist with the gates added
 $(EQUIV_IN)/stages.done: $(RTL_FILES) $(SDC) tools/synth.tcl
 	@mkdir -p $(EQUIV_IN)/synth
 	@echo "Synthesizing with stage records"
