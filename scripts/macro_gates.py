@@ -11,7 +11,11 @@ pin alone, its enable is the net on the macro's enable pin for that clock,
 and its test enable is tied low. It stops with an error on anything else,
 and when it finds no gate.
 
-Usage: macro_gates.py SYNTH_NETLIST > GATES
+With --bypass OUT it also writes a copy of the netlist in which each gated
+macro clock pin is joined to its gate's clock, for a proof that nothing but
+those pins differs from the RTL without the gates.
+
+Usage: macro_gates.py SYNTH_NETLIST [--bypass OUT] > GATES
 """
 
 import re
@@ -46,10 +50,35 @@ def read_instances(path):
     return instances
 
 
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
+
+
+def bypass(path, out, instances, pins_to_join):
+    """Write the netlist with each (macro, clock pin) joined to the gate's clock net."""
+    with open(path) as handle:
+        text = handle.read()
+    for macro, clock_pin, gated, clock in pins_to_join:
+        pattern = re.compile(r"^\s*" + re.escape(instances[macro][0]) + r"\s+" + re.escape(escaped(macro))
+                             + r"\s*\((.*?)\);", re.M | re.S)
+        match = pattern.search(text)
+        old = f".{clock_pin}({gated})"
+        if not match or old not in match.group(0):
+            sys.exit(f"macro_gates: cannot find {macro}/{clock_pin} on {gated}")
+        text = text[:match.start()] + match.group(0).replace(old, f".{clock_pin}({clock})") + text[match.end():]
+    with open(out, "w") as handle:
+        handle.write(text)
+
+
 def main():
-    if len(sys.argv) != 2:
+    args = sys.argv[1:]
+    out = None
+    if len(args) == 3 and args[1] == "--bypass":
+        out = args[2]
+        args = args[:1]
+    if len(args) != 1:
         sys.exit(__doc__)
-    instances = read_instances(sys.argv[1])
+    instances = read_instances(args[0])
     tie_low = {pins.get("L") for cell, pins in instances.values() if cell.startswith("TIELO")}
     readers = {}
     for name, (cell, pins) in instances.items():
@@ -57,6 +86,7 @@ def main():
             readers.setdefault(net, []).append((name, pin))
 
     gates = 0
+    joins = []
     for name, (cell, pins) in sorted(instances.items()):
         if not cell.startswith("ICG"):
             continue
@@ -75,9 +105,12 @@ def main():
         if pins.get("SE") not in tie_low and pins.get("SE") not in ("1'b0", "1'h0"):
             sys.exit(f"macro_gates: the test enable of {name} is not tied low")
         print(name, cell, macro, clock_pin, enable_pin)
+        joins.append((macro, clock_pin, pins["GCLK"], pins["CLK"]))
         gates += 1
     if gates == 0:
         sys.exit("macro_gates: no macro clock gate in the netlist")
+    if out:
+        bypass(args[0], out, instances, joins)
 
 
 if __name__ == "__main__":
