@@ -124,6 +124,37 @@ equivalence-case: $(EQUIV_IN)/ref.v $(EQUIV_IN)/netlist.v $(EQUIV_IN)/stages.don
 	  if [ $$status -eq 1 ]; then echo "equivalence-case: the changed gate was found, as it must be"; \
 	  else echo "equivalence-case: FAIL (exit $$status, a difference gives 1)"; exit 1; fi
 
+# Proof that the RTL differs from release 1.1's RTL only at the gated macro
+# clock pins: the synthesized netlist, with each gated pin joined back to its
+# gate's clock, against a reference written from release 1.1's RTL
+RELEASE_COMMIT := 2a4799b
+RELEASE_WORK := $(CHECK_WORK)/equivalence_release
+.PHONY: equivalence-release
+equivalence-release: $(BUILD)/synth.v $(EQUIV_IN)/stages.done
+	rm -rf $(RELEASE_WORK)
+	mkdir -p $(RELEASE_WORK)/in $(RELEASE_WORK)/rtl
+	for file in $$(git ls-tree --name-only $(RELEASE_COMMIT) rtl/); do \
+	  git show $(RELEASE_COMMIT):$$file > $(RELEASE_WORK)/rtl/$$(basename $$file) || exit 1; \
+	done
+	@echo "Writing the reference from the RTL of $(RELEASE_COMMIT)"
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --ignore-assertions --findings $(RELEASE_WORK)/in/ref.findings -o $(RELEASE_WORK)/in/ref.v \
+	  $(RELEASE_WORK)/rtl/sde_pkg.sv $$(ls $(RELEASE_WORK)/rtl/*.sv | grep -v sde_pkg.sv | sort) \
+	  > $(RELEASE_WORK)/ref.log 2>&1 || { tail -20 $(RELEASE_WORK)/ref.log; exit 1; }
+	python3 scripts/strip_ports.py $(BUILD)/synth.v $(RELEASE_WORK)/synth.v --port scan_out
+	python3 scripts/macro_gates.py $(RELEASE_WORK)/synth.v --bypass $(RELEASE_WORK)/in/netlist.v \
+	  | tee $(RELEASE_WORK)/gates.txt
+	cp -r $(EQUIV_IN)/stages $(RELEASE_WORK)/in/stages
+	$(MAKE) --no-print-directory EQUIV_WORK=$(RELEASE_WORK) EQUIV_JOB_NETLIST=netlist.v equivalence-release-job
+	cd $(RELEASE_WORK) && eqcheck --config job.yaml > job.out 2>&1; status=$$?; \
+	  tail -3 job.out; \
+	  if [ $$status -eq 0 ]; then echo "equivalence-release: PASS, only the $$(wc -l < gates.txt) gated macro clock pins differ"; \
+	  else echo "equivalence-release: FAIL (exit $$status)"; exit 1; fi
+
+.PHONY: equivalence-release-job
+equivalence-release-job:
+	$(call equivalence_job,$(EQUIV_JOB_NETLIST),job)
+
 # Cell models for the simulations, from the Liberty functions
 $(CHECK_WORK)/cells.v: scripts/cell_models.py
 	@mkdir -p $(@D)
