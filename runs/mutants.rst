@@ -68,7 +68,8 @@ Survivors
      - ``sde_lane.sv:124``, lane 1 clears ``owed`` only at a run start
      - Cannot change an output
    * - 14
-     - ``sde_ram_256x64.sv:11``, write pin of ``u_stim1`` held at 1
+     - ``sde_ram_256x64.sv:11`` (line 31 from release 1.2 on, the same
+       statement), write pin of ``u_stim1`` held at 1
      - Changes no output for sets that hold the stimulus words they need
    * - 90
      - ``sde_fail_log_ctrl.sv:73``, lane 2 copies the read entry in every

@@ -370,3 +370,42 @@ Total with assumed macros  181.42        168.58        -12.84
 The gated pins are charged at their gated rate: the check's activity gives
 ``u_exp0`` and ``u_mask0`` a clock of 525 MHz against the core clock's
 1,393 MHz. The six ``ICGx8DC`` gates draw 8.8 to 10.6 uW each.
+
+Release 1.2
+-----------
+
+The release run of commit ``9fcb632`` (``make signoff`` from a clean
+checkout) built trial 8's layout again, byte for byte in its power figures:
+168.58 mW, with the power goal of 168.7 mW met (Release sign-off runs,
+section Release 1.2). Against release 1.1, by the same split:
+
+=====================================  ===========  ===========  ======
+Figure (mW)                            Release 1.1  Release 1.2  Change
+=====================================  ===========  ===========  ======
+``power_mw``                           181.42       168.58       -12.84
+``internal_power_mw``                  114.92       102.10       -12.82
+``switching_power_mw``                 16.35        16.33        -0.02
+``leakage_power_mw``                   2.65         2.65         0.00
+``clock_power_mw``                     10.20        10.19        -0.01
+``sequential_power_mw``                26.37        26.38        0.00
+``combinational_power_mw``             9.93         9.98         +0.04
+``macro_power_mw``                     134.92       122.05       -12.87
+Six gated macros (Liberty)             36.44        23.57        -12.87
+=====================================  ===========  ===========  ======
+
+Checks of the new steps, each seen to fail on a bad input:
+
+- ``scripts/macro_gates.py`` on release 1.1's synthesized netlist, which has
+  no macro clock gate, stopped with "no macro clock gate in the netlist" and
+  exit status 1.
+- The base netlist's hash check, given a hash file of zeros, stopped with
+  "The base netlist differs from release 1.1's" and exit status 1.
+- ``make equivalence-release`` proves the synthesized netlist, with the six
+  gated pins joined back to their gates' clocks, EQUIVALENT to a reference
+  of release 1.1's RTL. The same proof on the netlist without the join
+  stopped NOT-EQUIVALENT (exit 1), with exactly the six gated macro clock
+  pins as the points that differ. Those six points are left unproved by
+  equivalence: the gate there is the change itself, and its effect on the
+  macro rests on the refinement argument of the specification (section
+  Power) and on the testbench, which passes on the RTL and on the routed
+  netlist.

@@ -1,6 +1,109 @@
 Release sign-off runs
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout that ``make signoff`` built from a clean checkout of
+commit ``9fcb632``, cloned beside the project's lock folder, with ``build/``
+empty and the flow at eight threads. It is release 1.1's layout with six
+macro clock gates added by ECO after routing (Pectolite-SDE specification,
+section Power). The target ran every stage, the sign-off command
+(``signoff run signoff/pectolite_sde.toml -j 8 --record``, which wrote
+``runs/signoff.csv``) and the project's own checks, in 58 minutes. The later
+commits change the gate list script (a ``--bypass`` option that the flow
+does not use), the proof against release 1.1's RTL, documents and these
+records.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 271 s
+   PASS  lvs          7 of 7 items passed, 315 s
+   PASS  electrical   19 of 19 items passed, 707 s
+   PASS  slack        66 of 66 items passed, 713 s
+   PASS  power        7 of 7 items passed, 793 s
+   PASS  ir           2 of 2 items passed, 1270 s
+   PASS  gatesim      24 of 24 items passed, 1348 s
+   PASS  routing      5 of 5 items passed, 1402 s
+   PASS  drc          3 of 3 items passed, 1753 s
+   PASS  clocks       27 of 27 items passed, 1889 s
+   PASS  mutants      2 of 2 items passed, 1907 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_site_payload_per_kcycle=937.5 synth_cells=72251 die_area_um2=59349 core_area_um2=57254 cell_area_um2=16705 wire_length_um=9.5071e+05 power_mw=168.58 period_ns=0.7092 setup_slack_ns=0.056419 hold_slack_ns=0.012087 timed_endpoints=1.9255e+05 exceptions=51 excepted_endpoints=922 max_delays_ns=0.7092
+   SIGNOFF PASS pectolite_sde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Items of note from the report:
+
+.. code-block:: text
+
+   setup/func_high/SS | 0.056419 ns (at least 0), fill_tvalid to u_ingress.u_fill_write.dropping$_DFFE_PP_/D
+   setup/scan_shift/SS | 0.23094 ns (at least 0), core_rst_n to _104699_/B
+   hold/func_high/FF | 0.012087 ns (at least 0), g_lane[2].u_lane.rx_data[22]$_DFF_P_/QN to g_lane[2].u_lane.rx_data[24]$_DFF_P_/SI
+   drop/VDD | 1.636 % (at most 3), 11.5 mV at u_ingress.u_fifo1.u_macro (172.041, 206.496)
+   drop/VSS | 1.6124 % (at most 3), 11.3 mV at u_engine.u_tables.u_tsched0.u_macro (239.651, 25.248)
+   slew/func_high/SS | 0 pins over; worst hold18012/Y 0.2694 ns (at most 0.32)
+   port_skew/func_high/SS/core_clk | 0.0061161 ns (at most 0.03546), g_lane[0].u_lane.rx_data[45]$_DFF_P_/CLK at 0.3392, mean 0.3453; 0 of 666 port registers over
+   rules | 0 violations
+   power_mw | 168.58 (at most 168.7)
+
+The project's checks on the same layout (``make -k checks``): equivalence,
+reset-sim, scan-sim and modeswitch-netlist pass, the SLVT share is 10.9%,
+and the clock check gives release 1.1's figures but the skew:
+
+.. code-block:: text
+
+   func_high  slow    skew           23.9 ps  max  60.0  met
+   func_high  slow    insertion     387.2 ps  max 380.0  MISS  u_ingress.u_dispatch.u_stim_stage.data[164]$_DFF_P_/CLK
+   func_high  slow    high_pulse    351.6 ps  min 350.0  met
+   func_high  slow    low_pulse     348.4 ps  min 350.0  MISS  g_lane[0].u_lane.u_fifo.g_entry[22].entry_word[63]$_DFF_P_/CLK
+   func_low   slow    insertion     387.8 ps  max 380.0  MISS
+   func_high  typical skew           20.9 ps  max  60.0  met
+   func_high  typical low_pulse     346.0 ps  min 350.0  MISS  u_engine.u_benes.permuted[50]$_DFF_P_/CLK
+   func_high  fast    skew           22.6 ps  max  60.0  met
+   func_high  fast    low_pulse     345.2 ps  min 350.0  MISS  u_engine.u_benes.permuted[50]$_DFF_P_/CLK
+   clock-check: FAIL
+
+Against release 1.1 the layout is no worse in any figure that the release
+must hold:
+
+=================================  ======================  ======================
+Figure                             Release 1.1             Release 1.2
+=================================  ======================  ======================
+Setup slack, F-high and F-low, SS  +56.4 ps                +56.4 ps
+Setup slack, scan_shift, SS        +230.9 ps               +230.9 ps
+Hold slack, every mode, SS         +27.0 ps                +27.1 ps
+Hold slack, every mode, FF         +12.1 ps                +12.1 ps
+Static IR drop, VDD and VSS        2.01%, 1.80%            1.64%, 1.61%
+Router violations                  0                       0
+Global route overflow              1 track                 1 track
+SLVT share                         11.0%                   10.9%
+Skew at SS, TT, FF                 24.3, 21.9, 23.1 ps     23.9, 20.9, 22.6 ps
+Insertion at SS, F-high, F-low     387.2, 387.8 ps         387.2, 387.8 ps
+Low pulse at SS, TT, FF            348.4, 346.0, 345.2 ps  348.4, 346.0, 345.2 ps
+High pulse at SS, TT, FF           351.6, 358.4, 359.2 ps  351.6, 358.4, 359.2 ps
+Hold buffers                       6,421                   6,676
+Power at TT, workload              181.42 mW               168.58 mW
+=================================  ======================  ======================
+
+The hold census (``make hold-census``, func_high at SS and FF) against
+release 1.1's finds the 255 added hold cells on the pins of the gated
+macros, whose clocks now come later:
+
+==================================  ===========  ===========
+Class of padded pin                 Release 1.1  Release 1.2
+==================================  ===========  ===========
+FIFO macro data                     502          731
+FIFO macro address                  4            6
+Pattern buffer macro data           52           68
+Pattern buffer macro address        7            12
+Functional D                        3,802        3,808
+Fail log macro pins                 1,273        1,270
+Scan links                          759          759
+Other                               22           22
+All                                 6,421        6,676
+==================================  ===========  ===========
+
 Release 1.1
 -----------
 

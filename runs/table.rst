@@ -400,3 +400,55 @@ to placement, and the design area with macros from the tree on.
      -
      -
      - `clock_trunk.rst`
+   * - Power check of release 1.1 (181.42 mW at TT), with its split by class,
+       unit, macro and register group
+     - 5
+     - power (sign-off check alone)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power.rst`
+   * - Power trials 1 to 7: clock gates on all 23 macro clock pins, placed
+       in synthesis, before the tree, after the tree or on the routed layout
+     - 5
+     - final
+     -
+     -
+     -
+     - +2.0 to +43.3 (flow)
+     -
+     - +10.3 to +12.7 (flow)
+     -
+     - 0
+     - `power.rst`
+   * - Power trial 8: the plan's six gates behind their leaf buffers on the
+       routed release 1.1 layout (168.58 mW)
+     - 5
+     - final, power
+     - 72,380
+     -
+     -
+     - +39.9 (flow)
+     -
+     - +12.5 (flow)
+     - 1 (flow log)
+     - 0
+     - `power.rst`
+   * - Release 1.2: ``make signoff`` of ``9fcb632`` from a clean checkout
+       (168.58 mW)
+     - 5
+     - final, GDS, views, sign-off, project checks
+     - 72,189
+     - 16,705 logic cells
+     -
+     - +56.4 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 1 (flow log)
+     - 0
+     - `release.rst`
