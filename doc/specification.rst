@@ -597,9 +597,10 @@ offset from the ``VDD`` pattern by half that pitch in both axes, on the
 nearest ``VSS`` strap. There are 29 points on each net. They are listed in
 the sign-off configuration and in Pectolite-SDE integration notes, section
 Supplies. The chip's drop to those points adds to the block's and is
-budgeted by the chip. The routed layout drops 2.01% on ``VDD`` and 1.80% on
-``VSS`` at the most, beside and at the FIFO macros (Static IR drop at the FIFO
-macros).
+budgeted by the chip. The routed layout of release 1.1 drops 2.01% on
+``VDD`` and 1.80% on ``VSS`` at the most, beside and at the FIFO macros
+(Static IR drop at the FIFO macros). With the gated macro clocks of release
+1.2 the drop is 1.64% and 1.61%.
 
 Clock tree
 ----------
@@ -1112,6 +1113,17 @@ The sign-off configuration holds it as the project's own goal on
 (172.3 mW) that a release needs. The saving is the workload's: at full fill
 density the FIFO write ports are active in about 88% of the cycles, and
 peak power is almost unchanged.
+
+Outcome
+~~~~~~~
+
+Release 1.2, built by ``make signoff`` from a clean checkout of commit
+``9fcb632``, draws 168.58 mW on the workload, 12.84 mW (7.1%) below release
+1.1 and within the 168.7 mW goal. The Liberty power of the six gated
+macros (the FIFO macros with both ports) falls from 36.44 to 23.57 mW, the
+gates draw 0.06 mW and the 255 added hold buffers 0.05 mW. Timing, static
+drop, routing, the SLVT share and the clock figures are no worse than
+release 1.1's (Release sign-off runs, section Release 1.2).
 
 Estimates
 ---------
