@@ -86,6 +86,9 @@ Hold buffers                       6,421                   6,676
 Power at TT, workload              181.42 mW               168.58 mW
 =================================  ======================  ======================
 
+``signoff run --release`` on the same layout gives SIGNOFF PASS (29 passed,
+the record check among them) in 33 minutes.
+
 The hold census (``make hold-census``, func_high at SS and FF) against
 release 1.1's finds the 255 added hold cells on the pins of the gated
 macros, whose clocks now come later:

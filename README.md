@@ -9,65 +9,73 @@ responses against expected data and a mask, logging failures per site. It is
 one flat block on ASAP7 with five site lanes and 19 SRAM macros, closed at
 1.41 GHz in three modes (func_high, func_low and scan_shift) on one layout.
 
-<img src="runs/final.png" alt="Released layout" width="360">
+<img src="runs/final.png" alt="Layout of release 1.2" width="360">
 
-## Release 1.1 and status
+## Release 1.2 and status
 
-Release 1.1 is the layout of commit `2a4799b`, built by `make signoff` from a
-clean checkout beside the project's lock folder. The sign-off command gives
-**SIGNOFF PASS** on it, 28 checks passing, the lock check among them, and the
-rest with nothing to judge ([runs/release.rst](runs/release.rst)). The
-project's own equivalence, reset, scan shift and mode switch simulations and
-the SLVT share pass. The design is nevertheless **not signed off**, because
-the project's clock check misses two of the specification's clock targets:
-the insertion delay at SS and the 350 ps low pulse of the core clock at every
-corner in func_high. Both stand in [signoff/pending](signoff/pending) with
-their figures and cause. `signoff run --release` on the same layout also
-gives SIGNOFF PASS (29 passed), since its bars judge only the sign-off
-command's own checks.
+Release 1.2 is the layout of commit `9fcb632`, built by `make signoff` from a
+clean checkout beside the project's lock folder. It is release 1.1's layout
+with the four FIFO write clocks and the clocks of the first response
+expected and mask buffers gated by their own enables, which cuts the power
+on the testbench's workload from 181.42 to 168.58 mW (7.1%). The sign-off
+command gives **SIGNOFF PASS** on it (28 passed, the power goal of 168.7 mW
+among the goals), and `signoff run --release` gives SIGNOFF PASS as well
+([runs/release.rst](runs/release.rst)). The project's equivalence, reset,
+scan shift and mode switch simulations and the SLVT share pass. The design
+is nevertheless **not signed off**, because the project's clock check still
+misses the insertion delay at SS and the 350 ps low pulse of the core clock,
+with release 1.1's figures. Both stand in [signoff/pending](signoff/pending).
 
-What changed since release 1.0:
+What changed since release 1.1 (specification, section Power; the
+measurement and trials in [runs/power.rst](runs/power.rst)):
 
-- A scripted core clock trunk of matched inverter pairs was built, reviewed
-  and measured in eleven versions ([runs/clock_trunk.rst](runs/clock_trunk.rst)).
-  It met skew and the TT and FF pulses and held insertion within 1.3 ps
-  across two placements, but took insertion to 431 ps and left the routed
-  layout short of setup, so the release keeps the tree builder's tree. The
-  trunk is built with `make CLOCK_TRUNK=1`.
-- Global route cuts M6 by 10% and keeps cells off the keep-out's corner, so
-  it ends with 1 track over instead of 119
-  ([runs/routing_overflow.rst](runs/routing_overflow.rst)).
-- The testbench sets its own time scale in every file, the clock check
-  counts every macro clock pin with a second failing case, and the tree stage
-  has its own clock check (`make clock-check-cts`).
+- The sign-off power check was split by class, unit, macro and register
+  group (`scripts/power_breakdown.py`). The macros' Liberty models draw 87.4
+  mW of release 1.1's 181.4 mW, almost all on clock edges whatever their
+  enables.
+- Gating all 23 macro clock pins would save 60.5 mW, but every trial layout
+  that did so moved the clock figures past release 1.1's: a gate costs 11 to
+  19 ps at its macro pin, and a new placement or a rerouted tree net moves
+  the whole tree. Only the six pins that have room for a gate are gated,
+  and the other 47.6 mW wait for a tree with room at the macros.
+- The layout is built from a base netlist synthesized with the release 1.1
+  wrappers (`rtl/base/`), which is release 1.1's netlist byte for byte, and
+  a gate stage after routing adds the gates by ECO behind their macro pins'
+  leaf buffers (`flow/macro_gates.tcl`). The routed netlist is proved equal
+  to the RTL, and the RTL equal to release 1.1's apart from the six gated
+  pins (`make equivalence-release`).
 
-After release 1.1 a second trunk of equally loaded taps was planned and
-reviewed, and not built: wider trunk wires extract at the same resistance
-per micron, and with the stage costs measured on version 11 the plan comes
-to about 397 ps at SS, with no structure found inside the 375 ps that the
-margin leaves (specification, section Second trunk plan). Four different
-clock structures have now missed the insertion and low pulse targets
-([runs/clock_trunk.rst](runs/clock_trunk.rst), section Four attempts), so
-release 1.1 stays the released layout and there is no release 1.2.
+| Power at TT, workload (mW) | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Macros, Liberty | 87.42 | 74.55 |
+| Macros, assumed 2.5 mW each | 47.50 | 47.50 |
+| Registers | 26.37 | 26.38 |
+| Clock tree buffers | 9.97 | 9.91 |
+| Clock gates | 0.20 | 0.26 |
+| Hold buffers | 0.92 | 0.97 |
+| Other logic | 9.04 | 9.03 |
+| Total | 181.42 | 168.58 |
 
-Closed: the RTL at five lanes (frozen), the testbench with its twelve runs,
-coverage and mutants, the constraints of all three modes read alike by the
+Closed: the RTL at five lanes (frozen, changed only for the macro clock
+gates), the testbench with its twelve runs (locked), coverage and mutants
+(as in release 1.1), the constraints of all three modes read alike by the
 flow, the checks and sign-off, synthesis, scan with 16 chains, floorplan,
 power grid and static IR drop, clock tree skew, routing, timing in every mode
 and corner, DRC and LVS as the sign-off command judges them on ASAP7,
 equivalence of the routed netlist to the RTL, gate-level simulation, the scan
 shift through every chain, the four-state reset simulation, the mode switch
-on the routed netlist, the SLVT share, and the hand-off views, except the
-scan_shift port reference below.
+on the routed netlist, the SLVT share, the power goal, and the hand-off
+views, except the scan_shift port reference below.
 
 Open: core clock insertion at SS (387.2 ps against 380 ps; 363.6 to 399.2 ps
 over the closure and release runs with the tree builder's tree, 414.8 to
 431.1 ps with the scripted trunk, about 397 ps counted for the second trunk)
 and the core clock low pulse (348.4, 346.0 and 345.2 ps at SS, TT and FF
 against 350 ps; [runs/clock_pulse.rst](runs/clock_pulse.rst)), after four
-attempts. Global route still ends one track over on one gcell edge, which
-the detailed router clears. One mutant survives that can change an output
-only in a case the interface leaves free
+attempts. The 17 ungated macro clock pins (47.6 mW on the workload) wait for
+a tree that leaves room for a gate's delay. Global route still ends one
+track over on one gcell edge, which the detailed router clears. One mutant
+survives that can change an output only in a case the interface leaves free
 ([runs/mutants.rst](runs/mutants.rst)), and one testbench case can take only
 one branch ([runs/testbench.rst](runs/testbench.rst)). The hand-off's
 scan_shift constraints take their port reference from the 326 registers
@@ -77,7 +85,7 @@ while sign-off's own session takes a core register as the reference
 (Pectolite-SDE design review, finding S7). The design is flat, so the check
 of flat timing across a hierarchy has nothing to judge.
 
-All figures below come from the release run of commit `2a4799b`, unless a row
+All figures below come from the release run of commit `9fcb632`, unless a row
 names another run. SRAM timing and power rest on the typical-only macro
 views, so those figures are estimates.
 
@@ -94,16 +102,16 @@ views, so those figures are estimates.
 | Slot to stimulus port | at most 12 cycles | 10 (assertion in the RTL) | every testbench run |
 | Response port to fail flag | at most 12 cycles after alignment | 6 (assertion in the RTL) | every testbench run |
 | Core clock pulses in a mode switch | at least 350 ps | 354.0 ps (zero-delay RTL and netlist) | `+test=mode_switch`, `make modeswitch-netlist` |
-| Core clock skew | at most 60 ps | 24.3 ps at SS, 21.9 ps at TT, 23.1 ps at FF | `make clock-check` |
+| Core clock skew | at most 60 ps | 23.9 ps at SS, 20.9 ps at TT, 22.6 ps at FF | `make clock-check` |
 | Core clock insertion, mux included | at most 380 ps | **387.2 ps** at SS (387.8 ps in F-low), 293.5 ps at TT, 246.0 ps at FF | `make clock-check` |
 | Core clock pulse width at the pins | at least 350 ps | **348.4 ps** low at SS in F-high (**346.0** TT, **345.2** FF), high at least 351.6 ps, over 519 ps in F-low | `make clock-check` |
-| SLVT share | at most 35% of cells | 11.0% | `make slvt-share` |
+| SLVT share | at most 35% of cells | 10.9% | `make slvt-share` |
 | Starting utilization | 60% | 60% at the outline, 61.8% placed | `make check` |
 | Outline | 1.2:1, keep-out 40 x 40 um at the southwest corner | die 266.436 x 222.750 um (59,349 um2, goal at most 59,350), keep-out empty | sign-off goals, `make check` |
 | Signal routing | M1 to M7 | top signal layer M7, 0 router violations; global route 1 track over | sign-off routing, flow log |
-| Static IR drop | at most 3% per rail | 2.01% VDD, 1.80% VSS at single feed points 43.2 um apart | sign-off ir |
-| Power | | 181.4 mW at TT under the workload | sign-off power |
-| Size | about 85,000 cells planned | 72,380 cells at five lanes, buffers and ties aside; 6,421 hold buffers besides | sign-off size, `make hold-census` |
+| Static IR drop | at most 3% per rail | 1.64% VDD, 1.61% VSS at single feed points 43.2 um apart | sign-off ir |
+| Power | release 1.2 goal at most 168.7 mW, at least 5% below release 1.1 | 168.58 mW at TT under the workload (181.42 mW in release 1.1) | sign-off power and goals |
+| Size | about 85,000 cells planned | 72,189 cells at five lanes, buffers and ties aside; 6,676 hold buffers besides | sign-off size, `make hold-census` |
 
 ## Using the repository
 
@@ -129,7 +137,8 @@ dispatcher proof (`make retry-proof`).
 |---|---|
 | `make synth` | Synthesized netlist in `build/pectolite_sde/synth.v` |
 | `make place` | Placed design and timing at the slow corner |
-| `make route` | Clock tree and routing |
+| `make route` | Clock tree and routing of the base netlist |
+| `make gates` | The macro clock gates added to the routed layout by ECO |
 | `make final` | Final DEF and GDS, and the layout picture |
 | `make views` | GDS, LEF, the Liberty and plain SDC of each mode at each corner, netlist, SPEF and pin table, in `build/pectolite_sde/views` |
 | `make check-views` | The plain SDC read without the sign-off files and timed against the constraints it comes from, and the LEF checks |
@@ -139,6 +148,7 @@ dispatcher proof (`make retry-proof`).
 | `make clock-check-cts` | The clock check on the tree stage, from estimated wires |
 | `make CLOCK_TRUNK=1 final` | The layout with the scripted core clock trunk, and `make clock-tree-picture` its picture |
 | `make retry-proof` | Proof that the dispatcher's stimulus stage never reads an entry again |
+| `make equivalence-release` | Proof that the RTL equals release 1.1's RTL apart from the gated macro clock pins |
 | `make hold-census` | Hold buffers of the routed layout by the kind of pin they pad, with their slack and clock skew |
 | `make signoff` | Every stage from a clean checkout, the sign-off command and the checks above |
 
