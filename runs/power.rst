@@ -233,8 +233,10 @@ Before the plan was fixed, layouts with clock gates on all 23 macro clock
 pins were built outside the release flow, each with the whole flow at 8
 threads, and judged by the project's clock check at every mode and corner
 (SS, TT and FF, from the flow's extracted parasitics). They show where a
-gate on a macro clock fits. Flow slack is the flow's own report after the
-routed repair, in ps.
+gate on a macro clock fits. Their scripts were scratch edits of the flow and
+are not in the repository, so only trial 8, which is the release flow, can
+be built again from it; the figures of trials 1 to 7 stand as recorded. Flow
+slack is the flow's own report after the routed repair, in ps.
 
 .. list-table::
    :header-rows: 1
