@@ -107,6 +107,48 @@ Other                               22           22
 All                                 6,421        6,676
 ==================================  ===========  ===========
 
+Repeat on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On 2026-12-26 the release was built again on a new machine with signoff
+1.6d and an empty ``/var/cache``: ``make signoff`` in a clean checkout of
+``05b5099``, cloned beside the project's lock folder, with ``build/`` empty
+and the flow at eight threads. Since ``9fcb632`` only the gate list
+script's unused ``--bypass`` option, the proof against release 1.1's RTL,
+documents, the pending list, the layout picture and these records changed.
+The sign-off command gave SIGNOFF PASS with the release's figures, and
+``runs/signoff.csv`` came out unchanged (``git status`` clean afterwards):
+
+.. code-block:: text
+
+   PASS  power        7 of 7 items passed, 2020 s
+   PASS  ir           2 of 2 items passed, 3368 s
+   PASS  drc          3 of 3 items passed, 4189 s
+   PASS  mutants      2 of 2 items passed, 4250 s
+   PASS  clocks       27 of 27 items passed, 4316 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_site_payload_per_kcycle=937.5 synth_cells=72251 die_area_um2=59349 core_area_um2=57254 cell_area_um2=16705 wire_length_um=9.5071e+05 power_mw=168.58 period_ns=0.7092 setup_slack_ns=0.056419 hold_slack_ns=0.012087 timed_endpoints=1.9255e+05 exceptions=51 excepted_endpoints=922 max_delays_ns=0.7092
+   SIGNOFF PASS pectolite_sde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks passed as before but the clock check, which gave the
+same five misses (insertion 387.2 and 387.8 ps at SS, low pulse 348.4,
+346.0 and 345.2 ps) and the same skew (23.9, 20.9 and 22.6 ps), so the
+target ended with status 2, as it does on the release. The whole target
+took 136 minutes on this machine, against 58 on the release's: the
+sign-off command alone took 72 minutes against 32, with the same thread
+count, so the machine, not the design, set the time.
+``signoff run --release -j 8`` on the same build, with its own output
+folder, then gave SIGNOFF PASS (29 passed, the record check among them, 16
+of 16 items) in 84 minutes.
+
+CI (``.ci/run``) on a clean clone of ``05b5099`` with an empty ``HOME``
+passed all six steps (install 6 s, function 405 s, flow 1,272 s, early
+632 s, floorplan 15 s, proofs 3 s) in 39 minutes on this machine, over
+the 30 minutes that CI is meant to take. The same CI on a clone of
+``106e6fe`` on the earlier machine, earlier the same day, passed in about 20
+minutes (flow 584 s, early 282 s); the steps slowed by the same factor as
+the sign-off command, about 2.2.
+
 Release 1.1
 -----------
 

@@ -452,3 +452,17 @@ to placement, and the design area with macros from the tree on.
      - 1 (flow log)
      - 0
      - `release.rst`
+   * - Release 1.2 again on a new machine: ``make signoff`` of ``05b5099``
+       from a clean checkout, then ``signoff run --release`` (168.58 mW,
+       figures equal to the release's)
+     - 5
+     - final, GDS, views, sign-off, project checks, release run
+     - 72,189
+     - 16,705 logic cells
+     -
+     - +56.4 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 1 (flow log)
+     - 0
+     - `release.rst`

@@ -131,7 +131,10 @@ CI (`.ci/run`) runs it, then the flow at full size through detailed routing
 with the equivalence proof of the routed netlist (`make ci-flow`), early
 sign-off on the placed design (`make ci-early`), the floorplan, scan and
 abstract checks with their failing cases (`make ci-floorplan`), and the
-dispatcher proof (`make retry-proof`).
+dispatcher proof (`make retry-proof`). It passed in about 20 minutes on one
+machine and in 39 minutes, over its 30-minute aim, on a slower one at the
+same thread count ([runs/release.rst](runs/release.rst), Repeat on a new
+machine).
 
 | Command | Result |
 |---|---|
