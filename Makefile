@@ -11,10 +11,6 @@ VIEW_CORNERS := slow:ss typical:tt fast:ff
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 
-# The scripted core clock trunk is built with CLOCK_TRUNK=1
-CLOCK_TRUNK ?= 0
-export CLOCK_TRUNK
-
 # Layout runs repeat exactly only at a fixed thread count
 FLOW_CORES := 8
 export FLOW_HOME
@@ -65,7 +61,7 @@ $(BUILD)/synth_base.stamp: FORCE
 	$(call stamp,$(BASE_RTL_FILES) rtl/base/netlist.sha256 $(SDC) $(SYNTH_INPUTS),SITES=$(SITES))
 
 # Scripts and settings of each stage
-CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts_post.tcl flow/repair_modes.tcl flow/report_timing.tcl \
+CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts_post.tcl flow/repair_modes.tcl flow/report_timing.tcl \
   flow/libraries.tcl $(wildcard sdc/*.sdc)
 ROUTE_INPUTS := flow/route.mk flow/global_route_pre.tcl flow/repair_modes.tcl
 FINAL_INPUTS := flow/final_pre.tcl flow/write_def.tcl
@@ -77,7 +73,7 @@ $(BUILD)/flow.stamp: $(BUILD)/synth_base.v FORCE
 	$(call stamp,$(BUILD)/synth_base.v $(SDC) $(PLACE_INPUTS) $(FLOW_INPUTS),$(OUTLINE_UTILIZATION) $(KEEPOUT_SIZE) $(FLOW_CORES))
 
 $(BUILD)/cts.stamp: $(BUILD)/placed.def FORCE
-	$(call stamp,$(BUILD)/placed.def $(CTS_INPUTS) $(FLOW_INPUTS),$(if $(filter 1,$(CLOCK_TRUNK)),CLOCK_TRUNK=1))
+	$(call stamp,$(BUILD)/placed.def $(CTS_INPUTS) $(FLOW_INPUTS),)
 
 $(BUILD)/grt.stamp: $(BUILD)/cts.rpt FORCE
 	$(call stamp,$(FLOW_RESULTS)/4_cts.odb $(ROUTE_INPUTS),)
@@ -99,13 +95,6 @@ include tools/tools.mk
 
 # Parasitics of the final layout for each corner. The ASAP7 extraction rules
 # have one corner, so one extraction serves the slow, typical and fast corners.
-# Picture of the scripted trunk, from a layout built with CLOCK_TRUNK=1
-.PHONY: clock-tree-picture
-clock-tree-picture: $(BUILD)/final.def
-	grep -q "clock_tap_0 " $< || { echo "clock-tree-picture: $< has no scripted trunk"; exit 1; }
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/clock_tree.png openroad -exit scripts/clock_tree_picture.tcl \
-	  > $(BUILD)/clock_tree_picture.log 2>&1
-
 $(BUILD)/final_slow.spef $(BUILD)/final_typical.spef $(BUILD)/final_fast.spef &: $(BUILD)/final.def
 	for corner in slow typical fast; do cp $(FLOW_RESULTS)/6_final.spef $(BUILD)/final_$$corner.spef; done
 

@@ -681,11 +681,13 @@ Scripted trunk
 ~~~~~~~~~~~~~~
 
 A trunk of matched inverter pairs, built by script ahead of the tree builder,
-is in the flow and is built with ``make CLOCK_TRUNK=1``
-(``flow/clock_trunk.tcl`` and ``flow/clock_balance.tcl``). It is not in the
-released layout, because it missed insertion by more than the builder's tree
-and left the routed layout short of setup (Scripted core clock trunk run
-record). Its structure is derived here from the floorplan and the sinks.
+was tried and is not in the released layout, because it missed insertion by
+more than the builder's tree and left the routed layout short of setup
+(Scripted core clock trunk run record). Release 1.3 took it out of the flow.
+Its scripts and its make switch are in commit ``9fcb632`` (release 1.2):
+``flow/clock_trunk.tcl`` and ``flow/clock_balance.tcl``, built with ``make
+CLOCK_TRUNK=1``. Its structure is derived here from the floorplan and the
+sinks.
 
 The sinks cover the core outside the macros. About 3,550 registers and the
 23 macro clock pins are ungated, and 26,470 registers sit behind 170 clock

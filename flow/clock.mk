@@ -17,16 +17,3 @@ export HOLD_SLACK_MARGIN = 10
 
 # Setup margin for the reading of wires still to come
 export SETUP_SLACK_MARGIN = 10
-
-# Scripted core clock trunk and leaf balance, off in the released flow: the
-# trunk met skew and the pulse widths at TT but added about 35 ps of
-# insertion and left func_high setup 1.4 ps short (clock trunk run record)
-export CLOCK_TRUNK ?= 0
-export TRUNK_INVERTER = CKINVDCx16_ASAP7_75t_SL
-export TRUNK_STAGES = 5
-export TRUNK_GATE_SPLIT = 300
-export BALANCE_INVERTER = INVx3_ASAP7_75t_SL
-export BALANCE_WINDOW_PS = 20
-export BALANCE_ROUNDS = 4
-export BALANCE_GATE_SLEW_PS = 40
-export BALANCE_GATE_REACH_UM = 8

@@ -30,9 +30,6 @@ set ::clock_tree_built 1
 delete_clock [get_clocks scan_clk]
 read_sdc $::env(MODE_SDC)
 set_wire_rc -clock -layer M5
-if {$::env(CLOCK_TRUNK)} {
-  source $::env(FLOW_DIR)clock_balance.tcl
-}
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup

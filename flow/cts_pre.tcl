@@ -15,8 +15,3 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-
-# Build the scripted core clock trunk ahead of the tree builder, where asked
-if {$::env(CLOCK_TRUNK)} {
-  source $::env(FLOW_DIR)clock_trunk.tcl
-}

@@ -10,7 +10,11 @@ This record covers the attempt that that record names as the next one: a
 trunk and H-tree of matched inverter pairs, built by script ahead of the tree
 builder (``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl``, built with
 ``make CLOCK_TRUNK=1``). Its structure and budgets are in the Pectolite-SDE
-specification, section Clock tree.
+specification, section Clock tree. Release 1.3 took the trunk out of the
+flow. Its scripts, its settings in ``flow/clock.mk``, the make switch and the
+picture's script (``scripts/clock_tree_picture.tcl``, ``make
+clock-tree-picture``) are in commit ``9fcb632``, release 1.2, from which the
+runs below can be made again.
 
 Every version below was built from the placement of the release 1.0 run, so
 they differ only in the clock tree and what follows it. The tree stage was
@@ -251,7 +255,8 @@ Outcome
 The trunk closes skew and the TT and FF pulses, misses the SS low pulse by
 0.2 ps, takes insertion 36 ps past release 1.0, and leaves the routed layout
 short of setup, which sign-off would fail. Release 1.1 therefore keeps the
-tree builder's tree, and the trunk stays in the flow behind ``CLOCK_TRUNK=1``.
+tree builder's tree, and the trunk stayed in the flow behind ``CLOCK_TRUNK=1``
+until release 1.3 took it out.
 A trunk that closes insertion would need fewer, stronger stages than the
 ten inverters here or a clock root nearer the core's centre, and balance
 cells that scale with corner as the branches that they balance do.

@@ -149,7 +149,6 @@ machine).
 | `make checks` | Equivalence, reset, scan shift and mode switch simulations of the routed netlist, clock and SLVT checks |
 | `make checks-cases` | Each of those checks on a bad input, where it must fail |
 | `make clock-check-cts` | The clock check on the tree stage, from estimated wires |
-| `make CLOCK_TRUNK=1 final` | The layout with the scripted core clock trunk, and `make clock-tree-picture` its picture |
 | `make retry-proof` | Proof that the dispatcher's stimulus stage never reads an entry again |
 | `make equivalence-release` | Proof that the RTL equals release 1.1's RTL apart from the gated macro clock pins |
 | `make hold-census` | Hold buffers of the routed layout by the kind of pin they pad, with their slack and clock skew |
