@@ -11,6 +11,10 @@ VIEW_CORNERS := slow:ss typical:tt fast:ff
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 
+# Run-time copies of the kit's Liberty for the project's own timing sessions,
+# with the held-open clock gates mended (scripts/timer_liberty.tcl)
+export TIMER_LIBERTY_DIR := $(abspath $(BUILD))/timer_liberty
+
 # Layout runs repeat exactly only at a fixed thread count
 FLOW_CORES := 8
 export FLOW_HOME
@@ -92,6 +96,9 @@ $(BUILD)/final.stamp: $(BUILD)/eco.rpt FORCE
 
 include tools/tools.mk
 -include tools/checks.mk
+
+# The view sessions read the mended Liberty too
+$(VIEWS)/stamp: scripts/timer_liberty.tcl
 
 # Parasitics of the final layout for each corner. The ASAP7 extraction rules
 # have one corner, so one extraction serves the slow, typical and fast corners.
@@ -195,6 +202,32 @@ check-views-case:
 	else \
 	  cat $(BUILD)/check_case_abstract.log; echo "check_lef passed a bad abstract"; exit 1; \
 	fi
+
+# The constraint check must fail on scan_shift constraints written at SS
+# with the kit's own Liberty, whose scan port budgets count from the
+# registers behind the test clock muxes, the reference before the held-open
+# clock gates were mended
+CASE_WORK := $(VIEW_WORK)/reference_case
+.PHONY: check-views-reference-case
+check-views-reference-case: $(VIEWS)/stamp
+	@rm -rf $(CASE_WORK)
+	@mkdir -p $(CASE_WORK)
+	TIMER_LIBERTY=kit CORNER=slow MODE=scan_shift MODE_SDC=$(VIEW_SDC_DIR)/scan_shift.sdc OUT=$(CASE_WORK)/kit.sdc \
+	  DEF=$(BUILD)/final.def SPEF=$(VIEWS)/$(DESIGN)_ss.spef openroad -no_init -threads 1 -exit flow/resolve_sdc.tcl \
+	  > $(CASE_WORK)/resolve.log 2>&1 || { tail -5 $(CASE_WORK)/resolve.log; exit 1; }
+	@grep "^resolve_sdc: .* mean" $(CASE_WORK)/resolve.log
+	CORNER=slow DEF=$(BUILD)/final.def SPEF=$(VIEWS)/$(DESIGN)_ss.spef SDC=$(VIEW_SDC_DIR)/scan_shift.sdc \
+	  REPORT=$(CASE_WORK)/original.rpt openroad -no_init -threads 1 -exit scripts/sdc_timing.tcl \
+	  > $(CASE_WORK)/original.log 2>&1 || { tail -5 $(CASE_WORK)/original.log; exit 1; }
+	CORNER=slow NETLIST=$(VIEWS)/$(DESIGN).v SPEF=$(VIEWS)/$(DESIGN)_ss.spef SDC=$(CASE_WORK)/kit.sdc \
+	  REPORT=$(CASE_WORK)/plain.rpt sta -no_splash -exit scripts/sdc_timing.tcl \
+	  > $(CASE_WORK)/plain.log 2>&1 || { tail -5 $(CASE_WORK)/plain.log; exit 1; }
+	@python3 scripts/compare_sdc.py --mode "scan_shift at slow, old reference" --original $(CASE_WORK)/original.rpt \
+	  --plain $(CASE_WORK)/plain.rpt --plain-sdc $(CASE_WORK)/kit.sdc --plain-log $(CASE_WORK)/plain.log \
+	  > $(CASE_WORK)/compare.log 2>&1; status=$$?; cat $(CASE_WORK)/compare.log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  every slack within .*inputs.*apart" $(CASE_WORK)/compare.log; then \
+	  echo "check-views-reference-case: the budgets counted from the old reference were found, as they must be"; \
+	else echo "check-views-reference-case: FAIL, the old reference passed"; exit 1; fi
 
 # Pin table of the integration notes, from the final DEF
 pin-table: $(BUILD)/final.def

@@ -231,8 +231,15 @@ proc resolve_sdc::write {source target mode corner_tag layout} {
 # Read the layout at one corner. This runs in OpenROAD on the final DEF, as
 # sign-off does, because in the layout tool the mean arrival of scan_clk
 # came out about 30 ps later, which would move every scan port budget.
-set corners [list $::env(CORNER)]
-source [file join [file dirname [info script]] libraries.tcl]
+# The Liberty is the kit's with the held-open clock gates mended, as
+# sign-off reads it: with the kit's own, scan_clk reaches no register
+# behind a clock gate in scan_shift, so the scan port budgets counted from
+# the 326 registers behind the test clock muxes alone (at SS a mean of
+# 341.4 ps in place of 359.5 ps on release 1.2's layout) and not from the
+# core registers that sign-off times (scripts/timer_liberty.tcl).
+set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] .. scripts timer_liberty.tcl]
+timer_liberty_read $::env(CORNER)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a
              fakeregfile_64x64 fakeram_256x64 fakeram7_64x256 fakeram_256x128} {

@@ -1,9 +1,11 @@
 # Routed timing under one set of constraints
 
 # Read the layout from the DEF in OpenROAD, as sign-off does, or from the
-# netlist in a plain timer
-set corners [list $::env(CORNER)]
-source flow/libraries.tcl
+# netlist in a plain timer, each with the held-open clock gates mended as
+# sign-off reads them (scripts/timer_liberty.tcl)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source scripts/timer_liberty.tcl
+timer_liberty_read $::env(CORNER)
 if {[info exists ::env(DEF)]} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a
