@@ -125,6 +125,58 @@ hold-census:
 	@test -f $(BUILD)/hold_census.rpt || { tail -20 $(BUILD)/hold_census.log; exit 1; }
 	@cat $(BUILD)/hold_census.rpt
 
+# Clock latency from each clock port to its registers and macro clock pins at
+# every corner, with the modes' derates and without them, for the integration
+# notes. Information only: nothing here is judged.
+LATENCY_WORK := $(BUILD)/clock_latency
+LATENCY_CLOCKS_func_high := core_clk:pll_a_clk pll_a:pll_a_clk pll_b:pll_b_clk fill_clk:fill_clk ring_clk:ring_clk
+LATENCY_CLOCKS_func_low := core_clk:pll_b_clk pll_a:pll_a_clk pll_b:pll_b_clk fill_clk:fill_clk ring_clk:ring_clk
+LATENCY_CLOCKS_scan_shift := scan_clk:scan_clk
+
+.PHONY: clock-latency clock-check-basis
+clock-latency: $(BUILD)/final_slow.spef scripts/clock_latency.tcl scripts/timer_liberty.tcl
+	rm -rf $(LATENCY_WORK)
+	mkdir -p $(LATENCY_WORK)
+	pids=; \
+	for corner in slow typical fast; do \
+	  for mode in $(MODES); do \
+	    name=$(LATENCY_WORK)/$${mode}_$$corner; \
+	    case $$mode in func_high) clocks="$(LATENCY_CLOCKS_func_high)";; func_low) clocks="$(LATENCY_CLOCKS_func_low)";; \
+	      *) clocks="$(LATENCY_CLOCKS_scan_shift)";; esac; \
+	    DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_$$corner.spef CORNER=$$corner MODE=$$mode MODE_SDC=sdc/$$mode.sdc \
+	      CLOCKS="$$clocks" REPORT=$$name.rpt openroad -exit -no_init -threads 1 scripts/clock_latency.tcl \
+	      > $$name.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then grep -h "Error\|ERROR" $(LATENCY_WORK)/*.log; echo "clock-latency: a session failed"; exit 1; fi
+	for corner in slow typical fast; do for mode in $(MODES); do cat $(LATENCY_WORK)/$${mode}_$$corner.rpt; done; done \
+	  | tee $(LATENCY_WORK)/latency.rpt
+
+# The clock check's figures with the modes' derates, as judged, and without
+# them, as information, side by side
+BASIS_WORK := $(BUILD)/clock_basis
+clock-check-basis: $(BUILD)/final_slow.spef scripts/clock_check.tcl
+	rm -rf $(BASIS_WORK)
+	mkdir -p $(BASIS_WORK)
+	pids=; \
+	for derate in mode none; do \
+	  for corner in slow typical fast; do \
+	    for mode in func_high func_low; do \
+	      name=$(BASIS_WORK)/$${derate}_$${mode}_$$corner; \
+	      DEF=$(realpath $(BUILD)/final.def) SPEF=$(BUILD)/final_$$corner.spef CORNER=$$corner MODE=$$mode \
+	        MODE_SDC=sdc/$$mode.sdc REPORT=$$name.rpt DERATE=$$derate SKEW_PS=60 INSERTION_PS=380 PULSE_PS=350 \
+	        openroad -exit -no_init -threads 1 scripts/clock_check.tcl > $$name.log 2>&1 & \
+	      pids="$$pids $$!"; \
+	    done; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then grep -h "Error\|ERROR" $(BASIS_WORK)/*.log; echo "clock-check-basis: a session failed"; exit 1; fi
+	for derate in mode none; do for corner in slow typical fast; do for mode in func_high func_low; do \
+	  cat $(BASIS_WORK)/$${derate}_$${mode}_$$corner.rpt; done; done; done | tee $(BASIS_WORK)/basis.rpt
+
 # Floorplan and scan checks of the placed design
 check: $(BUILD)/placed.def
 	python3 scripts/check_layout.py --def $< --config flow/config.mk --keepout $(KEEPOUT_SIZE) \

@@ -44,6 +44,16 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set source "placement estimate, development only"
 }
 
+# The judged figures carry the mode's derates, so the latest arrival is the
+# late one, 5% above the tree's own delay. DERATE=none takes the derates off
+# for figures that are information only.
+set basis "with the mode's derates"
+if {[info exists ::env(DERATE)] && $::env(DERATE) eq "none"} {
+  unset_timing_derate
+  set basis "without derates, information only"
+}
+puts "clock_check: arrivals $basis"
+
 # Apply a test case's change to the layout
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   puts "clock_check: applying $::env(CASE)"
@@ -160,7 +170,7 @@ foreach {figure value limit kind pin} [list \
   puts "clock_check: $line"
   puts $report $line
 }
-puts $report [format "%-10s %-7s parasitics: %s, %d clock pins" $mode $corner $source [llength $sinks]]
+puts $report [format "%-10s %-7s parasitics: %s, %d clock pins, arrivals %s" $mode $corner $source [llength $sinks] $basis]
 close $report
 
 if {$missed > 0} {
