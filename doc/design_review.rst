@@ -293,7 +293,10 @@ mux with the kit cell models.
      - None in the RTL. Sign-off and the flow both time the edge, and the
        hand-off views time the block as a whole, so no integrator's timer
        reads the gate. The scan leg as an AND2 of ``scan_clk`` and
-       ``scan_mode`` would remove the dependence.
+       ``scan_mode`` would remove the dependence. The view sessions did read
+       the gate, in OpenROAD (finding S7); since release 1.3 they read the
+       Liberty as sign-off does, and the integration notes say how a timer
+       of the block's netlist must read it.
      - Sign-off's scan_shift slack on the routed layout
    * - J7. The hand-over with a held select holds
      - 20 seeds of 1000 select changes each way, a quarter of them pulses of
@@ -503,8 +506,15 @@ trunk.
        resolved in OpenROAD's timer, so their port reference is the mean
        over the 326 registers behind the test clock muxes (341.4 ps at SS,
        at ``u_config.u_ring_node.overrun``), where sign-off's session takes
-       a core register. This is listed in the README and not mended.
-     - Sign-off hold in scan_shift at FF (release 1.1 passes)
+       a core register. Release 1.1 and 1.2 listed this in the README and
+       did not mend it. Release 1.3 resolves and checks the constraints on
+       a run-time copy of the SEQ Liberty without the condition that turns
+       the rising arc off, as sign-off reads it (``scripts/timer_liberty.tcl``):
+       the scan_shift reference at SS is now a core register, at a mean of
+       359.5 ps, and with sign-off's own parasitics the view session takes
+       sign-off's pins (Clock latency and scan reference run record).
+     - Sign-off hold in scan_shift at FF (release 1.1 passes);
+       ``make check-views`` and ``make check-views-reference-case``
 
 Power recovery review
 ---------------------

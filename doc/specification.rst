@@ -417,7 +417,11 @@ paths are cheapest to fix in the RTL.
 
 The core clock insertion, from the PLL ports to the flops and macros, must
 stay within 380 ps in both rate modes, mux included, with a skew of at most 60
-ps. The budget is 60 ps for the mux leg and join, 60 ps for the trunk from the
+ps. Insertion is judged at SS as the latest arrival of the rising edge at any
+``core_clk`` clock pin with the mode's on-chip variation derates, whose late
+derate of 5% on cells and nets makes the arrival the late one, with
+extracted wires (``make clock-check``). The tree's delay without derate is
+about 5% less and is given as information only (Clock tree). The budget is 60 ps for the mux leg and join, 60 ps for the trunk from the
 southwest corner, 150 ps for the H-tree, 80 ps for the leaf clusters and 30 ps
 of margin, so 60 + 60 + 150 + 80 + 30 = 380 ps.
 
@@ -639,7 +643,14 @@ delay. Pectolite-SDE integration notes give the delay from each PLL pin.
 
 The tree as built meets skew and misses insertion at SS by 7.2 ps in F-high
 and 7.8 ps in F-low, and the low pulse at every corner (``make clock-check``
-on the layout of release 1.1, commit ``2a4799b``, F-high):
+on the layout of release 1.1, commit ``2a4799b``, F-high; release 1.2's
+layout, which release 1.3 keeps, gives the same figures but the skew, 23.9,
+20.9 and 22.6 ps). The figures carry the mode's derates, as judged. Without
+them, as ``make clock-check-basis`` measured on release 1.2's layout,
+insertion is 368.8, 279.5 and 234.3 ps in F-high and 369.4, 280.2 and 235.2
+ps in F-low at SS, TT and FF, within the 380 ps limit, and the narrowest low
+pulse in F-high is 348.1, 346.1 and 345.7 ps. These are information only,
+because the limit is judged with the derates:
 
 .. list-table::
    :header-rows: 1
@@ -654,11 +665,17 @@ on the layout of release 1.1, commit ``2a4799b``, F-high):
      - 21.9 ps
      - 23.1 ps
      - 60 ps
-   * - Insertion from ``pll_a_clk``, mux included
+   * - Insertion from ``pll_a_clk``, mux included: the latest late
+       arrival, with the 5% late derate, as judged
      - 387.2 ps
      - 293.5 ps
      - 246.0 ps
      - 380 ps
+   * - The same without derate, information only
+     - 368.8 ps
+     - 279.5 ps
+     - 234.3 ps
+     - none
    * - Narrowest high pulse
      - 351.6 ps
      - 358.4 ps
