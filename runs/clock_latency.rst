@@ -10,9 +10,11 @@ finding S7) and the removal of the scripted trunk from the flow.
 The layout is release 1.2's, built again here by ``make final`` from commit
 ``afcdcfc`` with the flow at eight threads. Its final DEF has the SHA-256
 ``ebc54a5b...72a6`` and its routed base layout before the gate stage (DEF
-written from ``5_3_fillcell.odb``) ``f2f6de9d...d1f3``; the release run
-below rebuilt both from a clean checkout. Parasitics are the flow's
-extraction (``6_final.spef``), one file for all three corners.
+written from ``5_3_fillcell.odb``) ``f2f6de9d...d1f3``. The release run
+of commit ``02753ed`` (Release sign-off runs, Release 1.3) rebuilt both from
+a clean checkout, after the trunk's removal, with the same SHA-256.
+Parasitics are the flow's extraction (``6_final.spef``), one file for all
+three corners.
 
 Insertion basis
 ---------------
@@ -93,6 +95,10 @@ arcs on each clock pin, from the model writer. At SS in F-high those on
 slews, against 307.2 and 387.2 ps here; the difference was not traced, and
 the integration notes say to balance against the table.
 
+On the release 1.3 build of commit ``02753ed`` (Release sign-off runs),
+``make clock-check-basis`` and ``make clock-latency`` gave reports identical
+to those above, line for line.
+
 Scan reference (S7)
 -------------------
 
@@ -144,7 +150,11 @@ for ``core_clk`` (345.3 ps), ``u_ingress.u_tags.entry[29][2]`` for
 ``fill_clk`` and ``u_config.u_ring_node.frame_data[27]`` for ``ring_clk``.
 So the remaining difference is the parasitics, about 2.5 ps on the means in
 every mode, functional modes included: the views are written from the
-flow's SPEF, which is the SPEF handed off with them.
+flow's SPEF, which is the SPEF handed off with them. The release run's
+clocks check states sign-off's mean ``scan_clk`` arrival beside the skew
+of its scan port registers: 357.0, 270.3 and 224.4 ps at SS, TT and FF,
+against the views' 359.5, 271.4 and 224.7 ps; the view session on
+sign-off's SPEF gave the same 357.0 ps at SS.
 
 Checks. ``make check-views`` times the layout under each mode's
 constraints (OpenROAD, DEF, sign-off helper) and under its plain copy

@@ -1,6 +1,86 @@
 Release sign-off runs
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 is the layout that ``make signoff`` built from a clean checkout
+of commit ``02753ed``, cloned beside the project's lock folder, with
+``build/`` empty and the flow at eight threads, on the 15-core machine of
+2026-12-26. It is release 1.2's layout. Its final DEF (SHA-256
+``ebc54a5b...72a6``) and the DEF of its routed base layout before the gate
+stage (``f2f6de9d...d1f3``) are byte for byte those that release 1.2's flow
+(commit ``afcdcfc``) built on the same machine earlier that day, and the
+tree and routed databases have the same SHA-256 as well (Clock latency and
+scan reference run record). The target took 84 minutes, the last 15 of
+them beside other runs. The later commits change documents, the wording of
+``signoff/pending`` and these records.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 166 s
+   PASS  lvs          7 of 7 items passed, 440 s
+   PASS  slack        66 of 66 items passed, 637 s
+   PASS  power        7 of 7 items passed, 1051 s
+   PASS  ir           2 of 2 items passed, 1555 s
+   PASS  gatesim      24 of 24 items passed, 2232 s
+   PASS  clocks       27 of 27 items passed, 2497 s
+   PASS  drc          3 of 3 items passed, 2586 s
+   PASS  mutants      2 of 2 items passed, 2720 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_site_payload_per_kcycle=937.5 synth_cells=72251 die_area_um2=59349 core_area_um2=57254 cell_area_um2=16705 wire_length_um=9.5071e+05 power_mw=168.58 period_ns=0.7092 setup_slack_ns=0.056419 hold_slack_ns=0.012087 timed_endpoints=1.9255e+05 exceptions=51 excepted_endpoints=922 max_delays_ns=0.7092
+   SIGNOFF PASS pectolite_sde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures are release 1.2's, and ``runs/signoff.csv`` came out unchanged
+(``git status`` clean afterwards). Sign-off's scan port registers in
+scan_shift, from its clocks check:
+
+.. code-block:: text
+
+   port_skew/scan_shift/SS/scan_clk | 0.04952 ns (at most 0.5), u_clock_mux.u_leg_b_feedback_sync.stage2$_DFF_P_/CLK at 0.3075, mean 0.357; 0 of 1022 port registers over
+   port_skew/scan_shift/TT/scan_clk | 0.030949 ns (at most 0.5), ... mean 0.2703
+   port_skew/scan_shift/FF/scan_clk | 0.019748 ns (at most 0.5), ... mean 0.2244
+
+Its mean ``scan_clk`` arrival, 357.0, 270.3 and 224.4 ps, is the mean over
+the core registers too: the view session on sign-off's SPEF measures the
+same 357.0 ps at SS. The plain scan_shift constraints of this release count
+from 359.5, 271.4 and 224.7 ps on the flow's parasitics, and release 1.2's
+from 341.4 ps at SS.
+
+The project's checks (``make -k checks``): equivalence, reset-sim, scan-sim
+and modeswitch-netlist pass, the SLVT share is 10.9%, and the clock check
+gives release 1.2's figures and its five misses (insertion 387.2 and 387.8
+ps at SS, low pulse 348.4, 346.0 and 345.2 ps in F-high), so the target
+ended with status 2, as on release 1.2.
+
+The hand-off views of the same build (``make views``, part of the target)
+have the same plain constraints as those checked in the Clock latency and
+scan reference run record, line for line below their headers.
+``make check-views`` on the build passed at every mode and corner (every
+worst slack, overall and at the ports, within 0.1 ps) with the Liberty
+models and the abstract, in 46 minutes, its 18 sessions running one after
+another beside the release run. ``make check-views-reference-case`` failed
+the comparison on scan_shift constraints written with the kit's Liberty
+(mean 341.4 ps), as it must, on setup outputs, hold inputs and hold
+outputs.
+
+``signoff run --release -j 8`` on the same build, with its own output
+folder, gave SIGNOFF PASS in 49 minutes, its record check comparing the
+figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  clocks       27 of 27 items passed, 2938 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_site_payload_per_kcycle=937.5 synth_cells=72251 die_area_um2=59349 core_area_um2=57254 cell_area_um2=16705 wire_length_um=9.5071e+05 power_mw=168.58 period_ns=0.7092 setup_slack_ns=0.056419 hold_slack_ns=0.012087 timed_endpoints=1.9255e+05 exceptions=51 excepted_endpoints=922 max_delays_ns=0.7092
+   SIGNOFF PASS pectolite_sde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars judge the sign-off command's own checks, so the project's
+two clock rows do not show there and still keep the design from being
+signed off.
+
 Release 1.2
 -----------
 

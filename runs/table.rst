@@ -466,3 +466,17 @@ to placement, and the design area with macros from the tree on.
      - 1 (flow log)
      - 0
      - `release.rst`
+   * - Release 1.3: ``make signoff`` of ``02753ed`` from a clean checkout,
+       release 1.2's layout byte for byte, then ``signoff run --release``;
+       hand-off views with the scan reference of sign-off (168.58 mW)
+     - 5
+     - final, GDS, views, sign-off, project checks, release run, view checks
+     - 72,189
+     - 16,705 logic cells
+     -
+     - +56.4 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 1 (flow log)
+     - 0
+     - `release.rst`, `clock_latency.rst`

@@ -9,23 +9,50 @@ responses against expected data and a mask, logging failures per site. It is
 one flat block on ASAP7 with five site lanes and 19 SRAM macros, closed at
 1.41 GHz in three modes (func_high, func_low and scan_shift) on one layout.
 
-<img src="runs/final.png" alt="Layout of release 1.2" width="360">
+<img src="runs/final.png" alt="Layout of release 1.3, which is release 1.2's" width="360">
 
-## Release 1.2 and status
+## Release 1.3 and status
 
-Release 1.2 is the layout of commit `9fcb632`, built by `make signoff` from a
-clean checkout beside the project's lock folder. It is release 1.1's layout
-with the four FIFO write clocks and the clocks of the first response
-expected and mask buffers gated by their own enables, which cuts the power
-on the testbench's workload from 181.42 to 168.58 mW (7.1%). The sign-off
-command gives **SIGNOFF PASS** on it (28 passed, the power goal of 168.7 mW
-among the goals), and `signoff run --release` gives SIGNOFF PASS as well
+Release 1.3 is commit `02753ed`, built by `make signoff` from a clean checkout
+beside the project's lock folder. It keeps release 1.2's layout: its final
+DEF is byte for byte the one that release 1.2's flow builds, so every
+layout figure is release 1.2's.
+It corrects what the hand-off says about the clocks
+([runs/clock_latency.rst](runs/clock_latency.rst)):
+
+- The insertion figure's basis is stated: `make clock-check` judges the
+  latest late arrival with the mode's 5% late derate on cells and nets,
+  387.2 ps at SS in F-high, as before. Without derate, as information, it is
+  368.8 ps (`make clock-check-basis`).
+- The integration notes give the block's clock latency from every clock pin
+  to its registers and macro clock pins, earliest, mean and latest, at SS,
+  TT and FF, with and without derates (`make clock-latency`), and say that a
+  chip's tree balances against the mean without derate.
+- The scan_shift hand-off constraints count the scan port budgets from the
+  core registers, as sign-off does: the sessions that write and check the
+  views read the kit's SEQ Liberty with the held-open clock gate mended
+  (`scripts/timer_liberty.tcl`), where the kit's own passed no rising edge
+  through a clock gate whose enable is held at 1 (Pectolite-SDE design
+  review, finding S7). `make check-views` passes on every mode and corner,
+  and fails on constraints written against the old reference (`make
+  check-views-reference-case`).
+- The scripted clock trunk, which the release never built, left the flow
+  (commit `9fcb632` holds it).
+
+The sign-off command gives **SIGNOFF PASS** on it (28 passed), and
+`signoff run --release` gives SIGNOFF PASS as well
 ([runs/release.rst](runs/release.rst)). The project's equivalence, reset,
 scan shift and mode switch simulations and the SLVT share pass. The design
 is nevertheless **not signed off**, because the project's clock check still
 misses the insertion delay at SS and the 350 ps low pulse of the core clock,
 with release 1.1's figures. Both stand in [signoff/pending](signoff/pending).
 
+### Release 1.2
+
+Release 1.2 (commit `9fcb632`) is release 1.1's layout with the four FIFO
+write clocks and the clocks of the first response expected and mask
+buffers gated by their own enables, which cuts the power on the testbench's
+workload from 181.42 to 168.58 mW (7.1%), within the power goal of 168.7 mW.
 What changed since release 1.1 (specification, section Power; the
 measurement and trials in [runs/power.rst](runs/power.rst)):
 
@@ -56,6 +83,8 @@ measurement and trials in [runs/power.rst](runs/power.rst)):
 | Other logic | 9.04 | 9.03 |
 | Total | 181.42 | 168.58 |
 
+### What is closed and open
+
 Closed: the RTL at five lanes (frozen, changed only for the macro clock
 gates), the testbench with its twelve runs (locked), coverage and mutants
 (as in release 1.1), the constraints of all three modes read alike by the
@@ -64,10 +93,12 @@ power grid and static IR drop, clock tree skew, routing, timing in every mode
 and corner, DRC and LVS as the sign-off command judges them on ASAP7,
 equivalence of the routed netlist to the RTL, gate-level simulation, the scan
 shift through every chain, the four-state reset simulation, the mode switch
-on the routed netlist, the SLVT share, the power goal, and the hand-off
-views, except the scan_shift port reference below.
+on the routed netlist, the SLVT share, the power goal, the hand-off views
+with the scan_shift port reference of sign-off, and the clock latency table
+of the integration notes.
 
-Open: core clock insertion at SS (387.2 ps against 380 ps; 363.6 to 399.2 ps
+Open: core clock insertion at SS (387.2 ps against 380 ps as the late
+arrival with the 5% late derate, 368.8 ps without derate; 363.6 to 399.2 ps
 over the closure and release runs with the tree builder's tree, 414.8 to
 431.1 ps with the scripted trunk, about 397 ps counted for the second trunk)
 and the core clock low pulse (348.4, 346.0 and 345.2 ps at SS, TT and FF
@@ -77,16 +108,18 @@ a tree that leaves room for a gate's delay. Global route still ends one
 track over on one gcell edge, which the detailed router clears. One mutant
 survives that can change an output only in a case the interface leaves free
 ([runs/mutants.rst](runs/mutants.rst)), and one testbench case can take only
-one branch ([runs/testbench.rst](runs/testbench.rst)). The hand-off's
-scan_shift constraints take their port reference from the 326 registers
-behind the test clock muxes (341.4 ps at SS), because OpenROAD's timer,
-which resolves them, passes no clock through the scan leg's clock gate,
-while sign-off's own session takes a core register as the reference
-(Pectolite-SDE design review, finding S7). The design is flat, so the check
+one branch ([runs/testbench.rst](runs/testbench.rst)). The hand-off views
+are resolved on the flow's parasitics and sign-off on its own extraction,
+so their reference registers differ by about 2.5 ps of mean arrival in
+every mode; with sign-off's parasitics the view session takes sign-off's
+pins. The Liberty models' clock tree path arcs lie about 30 ps below the
+latest core clock register, which was not traced; the integration notes say
+to balance against their latency table. The design is flat, so the check
 of flat timing across a hierarchy has nothing to judge.
 
-All figures below come from the release run of commit `9fcb632`, unless a row
-names another run. SRAM timing and power rest on the typical-only macro
+All figures below come from the release run of commit `02753ed` on release
+1.2's layout, which gives release 1.2's figures, unless a row names another
+run. SRAM timing and power rest on the typical-only macro
 views, so those figures are estimates.
 
 ## Targets and results
@@ -103,7 +136,7 @@ views, so those figures are estimates.
 | Response port to fail flag | at most 12 cycles after alignment | 6 (assertion in the RTL) | every testbench run |
 | Core clock pulses in a mode switch | at least 350 ps | 354.0 ps (zero-delay RTL and netlist) | `+test=mode_switch`, `make modeswitch-netlist` |
 | Core clock skew | at most 60 ps | 23.9 ps at SS, 20.9 ps at TT, 22.6 ps at FF | `make clock-check` |
-| Core clock insertion, mux included | at most 380 ps | **387.2 ps** at SS (387.8 ps in F-low), 293.5 ps at TT, 246.0 ps at FF | `make clock-check` |
+| Core clock insertion, mux included, judged as the latest late arrival with the mode's 5% late derate | at most 380 ps | **387.2 ps** at SS (387.8 ps in F-low), 293.5 ps at TT, 246.0 ps at FF; without derate, information only: 368.8 (369.4), 279.5 (280.2) and 234.3 (235.2) ps | `make clock-check`, `make clock-check-basis` |
 | Core clock pulse width at the pins | at least 350 ps | **348.4 ps** low at SS in F-high (**346.0** TT, **345.2** FF), high at least 351.6 ps, over 519 ps in F-low | `make clock-check` |
 | SLVT share | at most 35% of cells | 10.9% | `make slvt-share` |
 | Starting utilization | 60% | 60% at the outline, 61.8% placed | `make check` |
@@ -146,6 +179,9 @@ machine).
 | `make views` | GDS, LEF, the Liberty and plain SDC of each mode at each corner, netlist, SPEF and pin table, in `build/pectolite_sde/views` |
 | `make check-views` | The plain SDC read without the sign-off files and timed against the constraints it comes from, and the LEF checks |
 | `make check-views-case` | The LEF check on a bad abstract, which it must reject |
+| `make check-views-reference-case` | The constraint check on scan_shift constraints written against the old scan reference, which it must fail |
+| `make clock-latency` | Clock latency from every clock pin to its registers and macro pins, with and without derates, in `build/pectolite_sde/clock_latency` |
+| `make clock-check-basis` | The clock check's figures with the modes' derates and without them, side by side |
 | `make checks` | Equivalence, reset, scan shift and mode switch simulations of the routed netlist, clock and SLVT checks |
 | `make checks-cases` | Each of those checks on a bad input, where it must fail |
 | `make clock-check-cts` | The clock check on the tree stage, from estimated wires |
