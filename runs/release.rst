@@ -81,6 +81,11 @@ The release bars judge the sign-off command's own checks, so the project's
 two clock rows do not show there and still keep the design from being
 signed off.
 
+CI (``.ci/run``) on a clean clone of ``92e13e8``, which adds only documents
+and records to ``02753ed``, with an empty ``HOME``, passed all six steps in
+22 minutes 37 seconds (install 5 s, function 354 s, flow 682 s, early 309 s,
+floorplan 6 s, proofs 2 s), within its 30-minute aim.
+
 Release 1.2
 -----------
 

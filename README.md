@@ -164,10 +164,12 @@ CI (`.ci/run`) runs it, then the flow at full size through detailed routing
 with the equivalence proof of the routed netlist (`make ci-flow`), early
 sign-off on the placed design (`make ci-early`), the floorplan, scan and
 abstract checks with their failing cases (`make ci-floorplan`), and the
-dispatcher proof (`make retry-proof`). It passed in about 20 minutes on one
-machine and in 39 minutes, over its 30-minute aim, on a slower one at the
-same thread count ([runs/release.rst](runs/release.rst), Repeat on a new
-machine).
+dispatcher proof (`make retry-proof`). On a clean clone of `92e13e8` with
+an empty `HOME` it passed all six steps in 22 minutes 37 seconds on the
+15-core machine of release 1.3's run ([runs/release.rst](runs/release.rst),
+Release 1.3). Earlier it passed in about 20 minutes on one machine and in 39
+minutes, over its 30-minute aim, on a slower one at the same thread count
+(Repeat on a new machine).
 
 | Command | Result |
 |---|---|
