@@ -157,7 +157,7 @@ against the views' 359.5, 271.4 and 224.7 ps; the view session on
 sign-off's SPEF gave the same 357.0 ps at SS.
 
 Checks. ``make check-views`` times the layout under each mode's
-constraints (OpenROAD, DEF, sign-off helper) and under its plain copy
+constraints (OpenROAD, DEF, the sign-off command's SDC procedures) and under its plain copy
 (OpenSTA, netlist), both with the mended Liberty, and passes at every mode
 and corner: every worst setup and hold slack, overall and at the ports,
 within 0.1 ps. ``make check-views-reference-case`` writes the scan_shift
