@@ -246,7 +246,7 @@ modeswitch-netlist: $(CHECK_WORK)/netlist.v $(CHECK_WORK)/cells.v
 # rate modes. The figures that count come from the routed layout and its
 # extracted parasitics, one file a corner.
 CLOCK_WORK := $(CHECK_WORK)/clock
-CLOCK_TARGETS := SKEW_PS=60 INSERTION_PS=380 PULSE_PS=350
+CLOCK_TARGETS := SKEW_PS=60 INSERTION_PS=380 PULSE_PS=350 FORWARD_LEAD_PCT=50
 CLOCK_CORNERS := slow typical fast
 CLOCK_MODES := func_high func_low
 CLOCK_DEF ?= $(BUILD)/final.def
@@ -293,7 +293,8 @@ clock-check-cts: $(BUILD)/cts.rpt
 	@if grep -q MISS $(CLOCK_WORK)/cts.rpt; then echo "clock-check-cts: targets missed"; exit 1; fi
 
 # A heavily loaded leaf, and a register file's read clock behind a heavy load,
-# must each be reported as the latest pin and as a miss.
+# must each be reported as the latest pin and as a miss, and the forwarded
+# clock driver moved onto a leaf net must miss its lead.
 # The leaf exists only once the tree is built, so the case reads the routed
 # layout, or any other DEF with a tree given as CLOCK_CASE_DEF.
 CLOCK_CASE_DEF ?= $(CLOCK_DEF)
@@ -313,6 +314,15 @@ clock-check-case:
 	    echo "clock-check-case: the late pin of $$case was found, as it must be"; \
 	  else echo "clock-check-case: FAIL, the late pin of $$case was not reported"; exit 1; fi; \
 	done
+	@rm -f $(CLOCK_WORK)/clock_forward_leaf.rpt
+	@DEF=$(realpath $(CLOCK_CASE_DEF)) CORNER=slow MODE=func_high MODE_SDC=sdc/func_high.sdc \
+	  REPORT=$(CLOCK_WORK)/clock_forward_leaf.rpt CASE=tests/cases/clock_forward_leaf.tcl $(CLOCK_TARGETS) \
+	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_check.tcl > $(CLOCK_WORK)/clock_forward_leaf.log 2>&1 \
+	  || { tail -20 $(CLOCK_WORK)/clock_forward_leaf.log; exit 1; }
+	@grep "^clock_check: " $(CLOCK_WORK)/clock_forward_leaf.log
+	@if grep -q "forward_lead .*MISS" $(CLOCK_WORK)/clock_forward_leaf.rpt; then \
+	  echo "clock-check-case: the forwarded clock driver on a leaf net misses its lead, as it must"; \
+	else echo "clock-check-case: FAIL, the forwarded clock driver on a leaf net passed"; exit 1; fi
 
 # SLVT share of the standard cells in the latest layout
 SLVT_LIMIT_PCT := 35
