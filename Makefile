@@ -166,7 +166,7 @@ clock-check-basis: $(BUILD)/final_slow.spef scripts/clock_check.tcl
 	    for mode in func_high func_low; do \
 	      name=$(BASIS_WORK)/$${derate}_$${mode}_$$corner; \
 	      DEF=$(realpath $(BUILD)/final.def) SPEF=$(BUILD)/final_$$corner.spef CORNER=$$corner MODE=$$mode \
-	        MODE_SDC=sdc/$$mode.sdc REPORT=$$name.rpt DERATE=$$derate SKEW_PS=60 INSERTION_PS=380 PULSE_PS=350 \
+	        MODE_SDC=sdc/$$mode.sdc REPORT=$$name.rpt DERATE=$$derate $(CLOCK_TARGETS) \
 	        openroad -exit -no_init -threads 1 scripts/clock_check.tcl > $$name.log 2>&1 & \
 	      pids="$$pids $$!"; \
 	    done; \

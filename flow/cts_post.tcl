@@ -24,6 +24,21 @@ foreach {gate port} {u_clock_mux.u_leg_a_icg pll_a_clk u_clock_mux.u_leg_b_icg p
   }
 }
 
+# Feed the forwarded clock driver from the mux output, ahead of the tree.
+# The tree builder balanced it as a sink, so core_clk_out left at the
+# registers' own insertion, later than the mean arrival that the site port
+# budgets count from, and no chip tree behind it could reach that mean.
+set driver [$block findInst u_core_clock_out.u_buf]
+set mux_net [[[$block findInst u_clock_mux.u_clock_inv] findITerm Y] getNet]
+set driver_pin [$driver findITerm A]
+if {[$driver_pin getNet] ne $mux_net} {
+  $driver setDoNotTouch 0
+  $driver_pin disconnect
+  $driver_pin connect $mux_net
+  $driver setDoNotTouch 1
+  puts "Clock tree: u_core_clock_out.u_buf fed from the mux output [$mux_net getName]"
+}
+
 # Read the constraints again now that the tree stands, so that the port
 # budgets count from the mean arrival at the registers
 set ::clock_tree_built 1

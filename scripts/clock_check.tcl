@@ -151,6 +151,25 @@ if {[info exists case_net]} {
   }
 }
 
+# Lead of the forwarded clock over the mean arrival at the clock pins, both
+# taken as the midpoint of the early and late rising arrivals
+set sum 0.0
+foreach pin $sinks {
+  set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+set mean [expr {$sum / [llength $sinks]}]
+set driver [get_pins u_core_clock_out.u_buf/Y]
+set driver_early [get_property $driver arrival_min_rise]
+set driver_late [get_property $driver arrival_max_rise]
+foreach value [list $driver_early $driver_late] {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "clock_check: the core_clk_out driver has no rising arrival"
+  }
+}
+set lead [expr {$mean - ($driver_early + $driver_late) / 2.0}]
+set lead_limit [expr {$mean * $::env(FORWARD_LEAD_PCT) / 100.0}]
+puts [format "clock_check: mean arrival %.1f ps, core_clk_out driver %.1f ps" $mean [expr {$mean - $lead}]]
+
 # Judge against the specification's targets
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 set insertion [lindex $latest 0]
@@ -160,7 +179,8 @@ foreach {figure value limit kind pin} [list \
     skew $skew $skew_limit max "[lindex $earliest 1] to [lindex $latest 1]" \
     insertion $insertion $insertion_limit max [lindex $latest 1] \
     high_pulse [lindex $narrowest_high 0] $pulse_limit min [lindex $narrowest_high 1] \
-    low_pulse [lindex $narrowest_low 0] $pulse_limit min [lindex $narrowest_low 1]] {
+    low_pulse [lindex $narrowest_low 0] $pulse_limit min [lindex $narrowest_low 1] \
+    forward_lead $lead $lead_limit min "u_core_clock_out.u_buf/Y, $::env(FORWARD_LEAD_PCT)% of the mean arrival"] {
   set met [expr {$kind eq "max" ? $value <= $limit : $value >= $limit}]
   if {!$met} {
     incr missed
