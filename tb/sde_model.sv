@@ -164,16 +164,17 @@ package sde_model_pkg;
     return {value[56:0], value[63:57]} ^ 64'h0F1E_2D3C_4B5A_6978;
   endfunction
 
-  // Payload word of one slot from the stimulus bit stream
-  function automatic word_t slot_word(input word_t stream [], input longint position, input int advance);
+  // Payload word of one slot from the bit stream of its set, held in stream words base to base + words - 1
+  function automatic word_t slot_word(input word_t stream [], input int base, input int words,
+                                      input longint position, input int advance);
     /* verilator no_inline_task */
     word_t value;
     longint bit_position;
     value = '0;
     for (int i = 0; i < advance; i++) begin
       bit_position = position + i;
-      if (bit_position / 64 < stream.size()) begin
-        value[i] = stream[bit_position / 64][bit_position % 64];
+      if (bit_position / 64 < words && base + bit_position / 64 < stream.size()) begin
+        value[i] = stream[base + bit_position / 64][bit_position % 64];
       end
     end
     return value;
@@ -219,6 +220,7 @@ package sde_model_pkg;
       /* verilator no_inline_task */
       longint position;
       int advance;
+      int words;
       int packet_words;
       logic [31:0] crc;
       word_t value;
@@ -230,14 +232,15 @@ package sde_model_pkg;
       tx_data.delete();
       tx_last.delete();
       tx_payload_index.delete();
-      position = 0;
+      words = stimulus_words_per_set();
       for (int set_number = 0; set_number < set_count; set_number++) begin
         int index;
         index = 0;
+        position = 0;
         for (int pass = 0; pass < loops; pass++) begin
           for (int slot = slot_first; slot <= slot_last; slot++) begin
             advance = effective_advance(stimulus_table[slot].advance);
-            value = slot_word(stream, position, advance);
+            value = slot_word(stream, set_number * words, words, position, advance);
             position += advance;
             value = benes_forward(value, stimulus_table[slot].settings) & stimulus_table[slot].valid_mask;
             payload.push_back(value);
