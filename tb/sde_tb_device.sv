@@ -14,6 +14,10 @@ package sde_tb_pkg;
     int    extra_delay;
     bit    dead;
 
+    // Answer no stimulus word of a run from this index on, or all if negative
+    int    silent_from;
+    int    words_taken;
+
     // Faults, keyed by packet number, or by 16 * packet + word index for payload words
     word_t flip_bits [int];
     bit    bad_crc [int];
@@ -47,6 +51,7 @@ package sde_tb_pkg;
       round_trip = 0;
       extra_delay = 0;
       dead = 0;
+      silent_from = -1;
       cycle = 0;
       flush();
     endfunction
@@ -62,6 +67,7 @@ package sde_tb_pkg;
       trailer_pause.delete();
       count_flags = 0;
       dead = 0;
+      silent_from = -1;
       extra_delay = 0;
     endfunction
 
@@ -107,6 +113,7 @@ package sde_tb_pkg;
       packet_number = 0;
       word_in_packet = 0;
       flags_sent = 0;
+      words_taken = 0;
       crc = CRC_INIT;
       packet_data.delete();
       packet_last.delete();
@@ -124,6 +131,8 @@ package sde_tb_pkg;
 
       cycle++;
       due = cycle + round_trip + extra_delay;
+      if (tx_valid) words_taken++;
+      if (tx_valid && silent_from >= 0 && words_taken > silent_from) tx_valid = 1'b0;
       if (tx_valid && !dead) begin
         key = packet_number * 16 + word_in_packet;
         if (!tx_last) begin

@@ -1692,6 +1692,26 @@ package sde_tb_env_pkg;
       wait_idle(20000.0, "expected words wait for a half");
       check_run("expected words wait for a half", 32'h0, '1, 32'h0, '1, 2);
       for (int s = 0; s < SITES; s++) device[s].round_trip = 20;
+
+      // Two lanes go silent a few words apart. Both must be disabled as late, and the others must compare
+      // every word with no loss.
+      for (int s = 0; s < SITES; s++) device[s].round_trip = 8;
+      late_pair(1, 150, 4, 152);
+      late_pair(3, 100, 0, 117);
+      for (int s = 0; s < SITES; s++) device[s].round_trip = 20;
+    endtask
+
+    task late_pair(input int first_lane, input int first_word, input int second_lane, input int second_word);
+      string label;
+      bit [SITES-1:0] healthy;
+      label = $sformatf("lanes %0d and %0d silent from words %0d and %0d", first_lane, second_lane, first_word, second_word);
+      healthy = ALL_LANES & ~((1 << first_lane) | (1 << second_lane));
+      for (int s = 0; s < SITES; s++) device[s].clear_faults();
+      device[first_lane].silent_from = first_word;
+      device[second_lane].silent_from = second_word;
+      error_run(2, 2, ALL_LANES, 400, lane_cause(first_lane, CAUSE_LATE) | lane_cause(second_lane, CAUSE_LATE), 32'h0,
+                healthy, label);
+      for (int s = 0; s < SITES; s++) device[s].clear_faults();
     endtask
 
     // Responses received since a mark
