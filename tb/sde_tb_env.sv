@@ -1591,6 +1591,7 @@ package sde_tb_env_pkg;
 
     task test_lane_errors();
       logic [31:0] status_value;
+      int          timeout_values [3] = '{20, 63, 200};
       random_tables(0);
       load_tables(0, 63);
       for (int s = 0; s < SITES; s++) begin
@@ -1698,6 +1699,15 @@ package sde_tb_env_pkg;
       for (int s = 0; s < SITES; s++) device[s].round_trip = 8;
       late_pair(1, 150, 4, 152);
       late_pair(3, 100, 0, 117);
+
+      // Round trips one cycle below TIMEOUT pass, and two above it time every lane out
+      foreach (timeout_values[i]) begin
+        for (int s = 0; s < SITES; s++) device[s].round_trip = timeout_values[i] - 1;
+        error_run(1, 1, ALL_LANES, timeout_values[i], 32'h0, 32'h0, ALL_LANES,
+                  $sformatf("round trip %0d with TIMEOUT %0d", timeout_values[i] - 1, timeout_values[i]));
+      end
+      for (int s = 0; s < SITES; s++) device[s].round_trip = 42;
+      error_run(1, 1, ALL_LANES, 40, ALL_LANES | (ALL_LANES << CAUSE_TIMEOUT), 32'h0, 0, "round trip 42 with TIMEOUT 40");
       for (int s = 0; s < SITES; s++) device[s].round_trip = 20;
     endtask
 
