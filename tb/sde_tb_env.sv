@@ -2140,7 +2140,49 @@ package sde_tb_env_pkg;
       for (int n = 0; n < 2; n++) queue_set(n, ORDER_INTERLEAVE);
       wait_idle(20000.0, "run after START and ABORT together");
       check_run("run after START and ABORT together", 32'h0, '1, 32'h0, '1, 0);
+
+      // Core reset swept across the end of a read, so that it meets the access in every ring cycle
+      note("core reset across a read of LOOPS");
+      reset_answers = 0;
+      for (real delay = 105.0; delay <= 150.0; delay += 1.0) begin
+        logic [31:0] request_data;
+        logic [31:0] loops_value;
+        request_data = $urandom();
+        loops_value = shadow_loops;
+        ring_frames.delete();
+        fork
+          ring_send({request_data, 8'h00, REG_LOOPS, 8'd2, 8'h00}, -1);
+          begin
+            @(negedge vif.ring_clk);
+            #(delay);
+            pulse_core_reset(CORE_RESET_NS);
+          end
+        join
+        ring_wait_frame(100, frame, answered);
+        if (!answered) begin
+          fail($sformatf("no response to a read of LOOPS with a core reset %0.1f ns after its first byte", delay));
+        end else if (frame[7:0] !== 8'h80 || frame[23:16] !== REG_LOOPS || frame[31:24] !== 8'h00) begin
+          fail($sformatf("response %h to a read of LOOPS with a core reset %0.1f ns after its first byte", frame, delay));
+        end else if (frame[15:8] == 8'd1) begin
+          reset_answers++;
+          if (frame[63:32] !== request_data) begin
+            fail($sformatf("status 1 response carries %h, the request's data was %h (core reset %0.1f ns after the first byte)",
+                           frame[63:32], request_data, delay));
+          end
+        end else if (frame[15:8] == 8'd0) begin
+          if (frame[63:32] !== loops_value) fail($sformatf("LOOPS read %h across a core reset, expected %h", frame[63:32], loops_value));
+        end else begin
+          fail($sformatf("status %0d for a read of LOOPS across a core reset", frame[15:8]));
+        end
+        while (!vif.core_rst_n) @(negedge vif.ring_clk);
+        repeat (6) @(negedge vif.ring_clk);
+        if (ring_frames.size() != 0) fail("extra ring frame after a core reset");
+      end
+      note($sformatf("%0d reads answered with status 1", reset_answers));
+      if (reset_answers == 0) fail("no read of LOOPS was answered with status 1 in the reset window");
     endtask
+
+    int reset_answers;
 
     // Start the monitors and run one test
     task run();
