@@ -1945,6 +1945,60 @@ package sde_tb_env_pkg;
       queue_set(1, ORDER_INTERLEAVE);
       wait_idle(20000.0, "schedule beat while running");
       check_run("schedule beat while running", 32'h0, '1, 32'h1, '1, 0);
+
+      // Sets whose stimulus is not a whole number of words: 100 bits in one word, then 60 bits in none
+      for (int slot = 0; slot < 10; slot++) stimulus_table[slot].advance = 7'd10;
+      load_tables(0, 9);
+      configure(0, 9, 1, 40, ALL_LANES, 256);
+      plan_sets(40);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < 40; n++) queue_set(n, ORDER_INTERLEAVE);
+      note("40 sets of 100 stimulus bits");
+      short_stream_end("100 bits a set");
+
+      for (int slot = 2; slot < 62; slot++) stimulus_table[slot].advance = 7'd1;
+      load_tables(2, 61);
+      configure(2, 61, 1, 5, ALL_LANES, 256);
+      plan_sets(5);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < 5; n++) queue_set(n, ORDER_INTERLEAVE);
+      note("5 sets of 60 stimulus bits, with no stimulus beat");
+      short_stream_end("60 bits a set");
+
+      // Sets of one slot with their expected and mask words padded to 64 beats each
+      configure(0, 0, 1, 3, ALL_LANES, 256);
+      plan_sets(3);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      for (int n = 0; n < 3; n++) begin
+        for (int b = 0; b < 64; b++) begin
+          queue_beat(n, 1, b, 1'b0, 0);
+          queue_beat(n, 2, b, b == 63, 0);
+        end
+      end
+      note("3 sets of one slot, expected and mask words padded to 64 beats");
+      short_stream_end("padded sets");
+    endtask
+
+    // End a run whose fill may stall, then clear the engine with a fill and a core reset for the next case
+    task short_stream_end(input string label);
+      wait_fill_drained(3000.0);
+      wait_idle(3000.0, label);
+      check_run(label, 32'h0, '1, 32'h0, '1, 0);
+      fill_hold = 1'b1;
+      fill_flush();
+      fork
+        pulse_core_reset(CORE_RESET_NS);
+        begin
+          vif.fill_rst_n = 1'b0;
+          #(FILL_RESET_NS);
+          vif.fill_rst_n = 1'b1;
+        end
+      join
+      fill_hold = 1'b0;
+      core_cycles(40);
     endtask
 
     task test_ring();
