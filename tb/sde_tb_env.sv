@@ -148,6 +148,8 @@ package sde_tb_env_pkg;
     int     tx_packet_words;
     logic [31:0] tx_crc;
     int     tx_packets_seen;
+    longint tx_first_cycle;
+    longint tx_last_cycle;
     longint tx_trailer_cycle [$];
     longint rx_trailer_cycle [SITES][$];
     int     fail_pulses [SITES];
@@ -243,6 +245,8 @@ package sde_tb_env_pkg;
         fail($sformatf("stimulus word %h (last %0b) with no word due", data, last));
         return;
       end
+      if (tx_index == 0) tx_first_cycle = core_cycle;
+      tx_last_cycle = core_cycle;
       if (tx_allow_early_end && last && !plan.tx_last[tx_index] && tx_packet_words > 0) begin
         // An aborted run closes its last packet early
         expected_trailer = make_trailer(tx_packets_seen, tx_crc);
@@ -1061,6 +1065,38 @@ package sde_tb_env_pkg;
       start_run();
       wait_idle(20000.0, "run after abort");
       check_run("run after abort", 32'h0, '1, 32'h0, '1, 2);
+
+      // Full rate at the longest round trip, with the fill at several phases of the core clock
+      random_tables(0);
+      load_tables(0, 63);
+      for (int delay = 0; delay < 4; delay++) f_low_rate_run(delay);
+    endtask
+
+    // One F-low run of back-to-back sets at a round trip of 64, with the fill started a given number of fill
+    // cycles late so that it meets the core clock at another phase
+    task f_low_rate_run(input int fill_delay);
+      string label;
+      real   least;
+      int    gaps;
+      label = $sformatf("F-low round trip 64, fill %0d cycles late", fill_delay);
+      for (int s = 0; s < SITES; s++) begin
+        device[s].clear_faults();
+        device[s].round_trip = 64;
+      end
+      configure(0, 63, 4, 12, ALL_LANES, 256);
+      plan_sets(12);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+      repeat (fill_delay) @(negedge vif.fill_clk);
+      for (int n = 0; n < 12; n++) queue_set(n, ORDER_INTERLEAVE);
+      wait_fill_drained(12 * 400.0);
+      wait_idle(20000.0, label);
+      gaps = int'(tx_last_cycle - tx_first_cycle + 1) - tx_index;
+      check_run(label, 32'h0, '1, 32'h0, '1, 0);
+      least = least_rate(18, plan.packet_count - 2, '1);
+      note($sformatf("%s: least payload rate %0.2f per 1000 cycles, %0d idle cycles in the stimulus", label, least, gaps));
+      if (least < 937.5) fail($sformatf("%s: payload rate %0.2f is below 937.5", label, least));
+      if (gaps != 0) fail($sformatf("%s: site_tx_valid is 0 for %0d cycles within the run", label, gaps));
     endtask
 
     task test_mode_switch();
