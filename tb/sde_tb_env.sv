@@ -10,6 +10,7 @@ package sde_tb_env_pkg;
     localparam real PLL_B_PERIOD = 1.0638;
     localparam real CORE_RESET_NS = 40.0;
     localparam real FILL_RESET_NS = 5.0;
+    localparam real FILL_PERIOD = 0.8333;
     localparam real RING_RESET_NS = 40.0;
     localparam real MIN_PULSE_NS = 0.350;
 
@@ -173,6 +174,25 @@ package sde_tb_env_pkg;
         end
         tx_open = 1'b0;
       end
+    endtask
+
+    // fill_tready may change only at a rising edge of fill_clk, or when fill_rst_n clears the fill side
+    realtime fill_rise_time;
+
+    task ready_edge_monitor();
+      fork
+        forever begin
+          @(posedge vif.fill_clk);
+          fill_rise_time = $realtime;
+        end
+        forever begin
+          @(vif.fill_tready);
+          if (vif.fill_rst_n === 1'b1 && $realtime != fill_rise_time) begin
+            fail($sformatf("fill_tready changed to %b %0.3f ns after a rising fill_clk edge (core_rst_n %b)",
+                           vif.fill_tready, $realtime - fill_rise_time, vif.core_rst_n));
+          end
+        end
+      join
     endtask
 
     task core_monitor();
@@ -1176,6 +1196,9 @@ package sde_tb_env_pkg;
       bit          answered;
       logic [63:0] frame;
       int          taken;
+      fork
+        ready_edge_monitor();
+      join_none
       random_tables(0);
       load_tables(0, 63);
       for (int s = 0; s < SITES; s++) begin
@@ -1285,6 +1308,62 @@ package sde_tb_env_pkg;
         wait_idle(10000.0, $sformatf("run after a reset %0d fill cycles after a beat", offset));
         check_run($sformatf("run after a reset %0d fill cycles after a beat", offset), 32'h0, '1, 32'h0, '1, 0);
       end
+
+      // Reset 150 ps before the fill_clk edge that carries the last beat of a set, then the first beat
+      edge_reset_run(1'b1);
+      edge_reset_run(1'b0);
+    endtask
+
+    // The bench takes a beat as sent when fill_tready is 1 on the pin at the edge, as the fill controller
+    // does, and the next run must see exactly the sets that this implies
+    task edge_reset_run(input bit at_last);
+      string label;
+      bit    taken;
+      label = at_last ? "run after a reset at the last beat of a set" : "run after a reset at the first beat of a set";
+      wait_fill_drained(5000.0);
+      core_cycles(40);
+      small_set_run(2, label);
+
+      // Queue a set of other words ahead of the run's sets, or the run's first set
+      if (at_last) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          for (int b = 0; b < beats_of_kind(kind); b++) begin
+            push_beat({random_word(), random_word(), random_word(), random_word()}, 2'(kind),
+                      kind == 2 && b == beats_of_kind(2) - 1, 0);
+          end
+        end
+      end else begin
+        queue_set(0, ORDER_INTERLEAVE);
+      end
+
+      // Find the fill_clk cycle in which the beat is presented
+      do begin
+        @(negedge vif.fill_clk);
+        #(0.01);
+      end while (!(vif.fill_tvalid && (at_last ? (fill_queue.size() == 1 && vif.fill_tlast)
+                                               : fill_queue.size() == 3 * beats_of_kind(0))));
+      #(FILL_PERIOD / 2.0 - 0.01 - 0.150);
+      note($sformatf("core reset 150 ps before the edge that carries the %s beat of a set", at_last ? "last" : "first"));
+      fork
+        pulse_core_reset(CORE_RESET_NS);
+        begin
+          @(posedge vif.fill_clk);
+          #(0.01);
+          taken = vif.fill_ready_at_edge;
+        end
+      join
+      note($sformatf("fill_tready was %0b at that edge", taken));
+
+      // Send again the first set when its first beat was taken, since the rest of it is dropped
+      configure(0, 39, 1, 2, ALL_LANES, 256);
+      if (!at_last && taken) queue_set(0, ORDER_INTERLEAVE);
+      if (at_last) queue_set(0, ORDER_INTERLEAVE);
+      queue_set(1, ORDER_INTERLEAVE);
+      wait_fill_drained(5000.0);
+      core_cycles(40);
+      start_run();
+      wait_idle(10000.0, label);
+      check_run(label, 32'h0, '1, 32'h0, '1, 0);
     endtask
 
     task test_reset_fill_ring();
