@@ -153,6 +153,8 @@ package sde_tb_env_pkg;
     longint tx_last_cycle;
     longint tx_trailer_cycle [$];
     longint rx_trailer_cycle [SITES][$];
+    longint rx_trailer_at [SITES][512];
+    int     rx_trailers [SITES];
     int     fail_pulses [SITES];
     longint fail_pulse_cycle [SITES][$];
     int     stray_site;
@@ -253,6 +255,8 @@ package sde_tb_env_pkg;
           vif.site_rx_last[s] = rx_last;
           if (rx_valid && rx_last) begin
             rx_trailer_cycle[s].push_back(core_cycle);
+            if (rx_trailers[s] < 512) rx_trailer_at[s][rx_trailers[s]] = core_cycle;
+            rx_trailers[s]++;
           end
         end
       end
@@ -794,6 +798,7 @@ package sde_tb_env_pkg;
         fail_pulses[s] = 0;
         fail_pulse_cycle[s].delete();
         rx_trailer_cycle[s].delete();
+        rx_trailers[s] = 0;
         device[s].start_run();
       end
       tx_open = 1'b1;
@@ -1113,7 +1118,17 @@ package sde_tb_env_pkg;
       wait_idle(20000.0, label);
       gaps = int'(tx_last_cycle - tx_first_cycle + 1) - tx_index;
       check_run(label, 32'h0, '1, 32'h0, '1, 0);
-      least = least_rate(18, plan.packet_count - 2, '1);
+      // Take the response side from fixed arrays, because the simulator that sign-off uses mixed up the lanes of
+      // the per-lane trailer queues
+      least = payload_rate(tx_trailer_cycle, 18, plan.packet_count - 2);
+      for (int s = 0; s < SITES; s++) begin
+        real rate;
+        rate = 0.0;
+        if (rx_trailers[s] >= plan.packet_count - 1) begin
+          rate = 1000.0 * 15.0 * (plan.packet_count - 20) / real'(rx_trailer_at[s][plan.packet_count - 2] - rx_trailer_at[s][18]);
+        end
+        if (rate < least) least = rate;
+      end
       note($sformatf("%s: least payload rate %0.2f per 1000 cycles, %0d idle cycles in the stimulus", label, least, gaps));
       if (least < 937.5) fail($sformatf("%s: payload rate %0.2f is below 937.5", label, least));
       if (gaps != 0) fail($sformatf("%s: site_tx_valid is 0 for %0d cycles within the run", label, gaps));
