@@ -1824,12 +1824,6 @@ package sde_tb_env_pkg;
       check_run("expected words wait for a half", 32'h0, '1, 32'h0, '1, 2);
       for (int s = 0; s < SITES; s++) device[s].round_trip = 20;
 
-      // Two lanes go silent a few words apart. Both must be disabled as late, and the others must compare
-      // every word with no loss.
-      for (int s = 0; s < SITES; s++) device[s].round_trip = 8;
-      late_pair(1, 150, 4, 152);
-      late_pair(3, 100, 0, 117);
-
       // Round trips one cycle below TIMEOUT pass, and two above it time every lane out
       foreach (timeout_values[i]) begin
         for (int s = 0; s < SITES; s++) device[s].round_trip = timeout_values[i] - 1;
@@ -1838,6 +1832,12 @@ package sde_tb_env_pkg;
       end
       for (int s = 0; s < SITES; s++) device[s].round_trip = 42;
       error_run(1, 1, ALL_LANES, 40, ALL_LANES | (ALL_LANES << CAUSE_TIMEOUT), 32'h0, 0, "round trip 42 with TIMEOUT 40");
+
+      // Two lanes go silent a few words apart. Both must be disabled as late, and the others must compare
+      // every word with no loss.
+      for (int s = 0; s < SITES; s++) device[s].round_trip = 8;
+      late_pair(1, 150, 4, 152);
+      late_pair(3, 100, 0, 117);
       for (int s = 0; s < SITES; s++) device[s].round_trip = 20;
     endtask
 
