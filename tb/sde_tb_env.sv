@@ -2337,8 +2337,12 @@ package sde_tb_env_pkg;
         fork
           ring_send({request_data, 8'h00, REG_LOOPS, 8'd2, 8'h00}, -1);
           begin
+            // Keep the reset edge clear of a rising fill_clk edge, where the bench samples core_rst_n and
+            // fill_tready in an order that depends on the simulator
             @(negedge vif.ring_clk);
             #(delay);
+            @(negedge vif.fill_clk);
+            #(0.1);
             pulse_core_reset(CORE_RESET_NS);
           end
         join
