@@ -68,6 +68,64 @@ three random starts (``BENCH PASS``, 0 mismatches each). No layout was built
 for this run, so it read the synthesized netlist in place of the layout
 netlist. The layout netlist was not simulated.
 
+Tests of six design faults
+--------------------------
+
+Six design faults of release 1.3 each have a test, added as further cases
+of existing runs, so the bench keeps its twelve runs. The reference model
+now gives each pattern set its own stimulus bit stream, which starts at bit
+0 of the set's first stimulus word and reads as 0 past its last one. Sets
+whose sum of advances is a multiple of 64 give the same words as before, and
+every earlier case uses only such sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Result on the release 1.3 RTL
+   * - ``+test=lane_errors``
+     - Round trip one cycle below ``TIMEOUT`` (20, 63 and 200), and two
+       above it (40)
+     - Every lane timed out below ``TIMEOUT`` (``LANE_STATUS`` 000f801f)
+   * - ``+test=lane_errors``
+     - Two lanes go silent a few words apart, and both must be late
+     - Healthy lanes logged 91 and 126 failing words, and the alignment
+       FIFO assertion stopped the run in Verilator
+   * - ``+test=schedule``
+     - Sets of 100 and 60 stimulus bits, and sets of one 10-bit slot with
+       64 expected and 64 mask beats
+     - Wrong stimulus from slot 6 of set 0, then all three runs stalled
+   * - ``+test=f_low``
+     - Round trip 64 in F-low at four fill phases, with no gap in
+       ``site_tx_valid``
+     - 936.87 with a gap of 2 cycles at two phases (936.23 and 4 cycles at
+       one phase in Verilator)
+   * - ``+test=reset_core``
+     - ``fill_tready`` changes only at rising ``fill_clk`` edges, and a core
+       reset 150 ps before the edge of a set's last or first beat
+     - ``fill_tready`` fell with each of 45 core resets
+   * - ``+test=ring``
+     - Core reset swept from 105 to 150 ns after the first byte of a read
+     - Ten status 1 responses carried the ``LOOPS`` value
+
+The failing lines, one of each kind:
+
+.. code-block:: text
+
+   MISMATCH [27540.419 ns] round trip 19 with TIMEOUT 20: LANE_STATUS (0x07) reads 000f801f, expected 00000000 under mask ffffffff
+   MISMATCH [37410.419 ns] lanes 1 and 4 silent from words 150 and 152: lane 0 gave 91 site_fail pulses, expected 0
+   MISMATCH [24650.944 ns] fill stream stalled with 80 beats left (fill_tready 0)
+   MISMATCH [28950.419 ns] F-low round trip 64, fill 0 cycles late: site_tx_valid is 0 for 2 cycles within the run
+   MISMATCH [43825.444 ns] fill_tready changed to 0 0.684 ns after a rising fill_clk edge (core_rst_n 0)
+   MISMATCH [33960.419 ns] status 1 response carries 00000001, the request's data was 26e3541d (core reset 115.0 ns after the first byte)
+
+In Verilator, as sign-off runs it, the twelve runs took 19.0 s of
+simulation before these cases and 22.5 s after, against a limit of 40 s.
+The lane errors run stops at the FIFO assertion there, so about 5 us of
+its simulated time on a mended RTL is not in that figure. The workload run
+is unchanged and still gives 937.5.
+
 Weaknesses
 ----------
 
@@ -91,6 +149,31 @@ Weaknesses
        (section Clocks and resets). No stimulus that the interface allows
        can reach the second branch. ``+test=reset_fill_ring`` checks the
        overflow with ``ERROR.EXP_WAIT`` instead, where every lane fills.
+
+   * - ``+test=reset_core``, existing check "fill_tready is 1 at a
+       fill_clk edge during a reset"
+     - The check counts a core reset from the edge at which ``core_rst_n``
+       is first sampled low. A ``fill_tready`` that changes only at
+       ``fill_clk`` edges is still 1 at that edge, so the check will fire
+       on a mended RTL at the first edge after each core reset, in every
+       run that applies one.
+     - The rule that data ports change only on their own clock's edges
+       and the rule that ``fill_tready`` is 0 while a reset is asserted
+       meet at that edge, and Clocks and resets does not say which wins.
+       The check is kept as it is.
+   * - ``+test=reset_core``, reset at the last or first beat of a set
+     - Both data cases pass on the release 1.3 RTL. Only the edge monitor
+       fails there.
+     - In zero-delay simulation ``fill_tready`` is already 0 on the pin at
+       the edge, so the bench and the engine agree about the beat. The
+       disagreement needs the pin's output delay.
+   * - Every throughput run in Verilator
+     - The per-lane queues of response trailer cycles mix their lanes, so
+       the response side of ``least_rate`` gives rates far above 937.5 and
+       the figure is set by the stimulus side alone. The F-low cases at a
+       round trip of 64 keep their own fixed arrays instead.
+     - Seen in the queue sizes (1020 to 1025 entries after a 205-packet
+       run). The workload figure was left as it is.
 
 In this case a monitor of the lanes' unclaimed word counts, run once and not
 kept, saw at most 21 words in lane 0 and 1 word in lanes 1 to 4. The expected
