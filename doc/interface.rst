@@ -478,13 +478,14 @@ and its cause flag set in ``LANE_STATUS``, in these cases:
    * - timeout
      - The lane is owed words and has received none for ``TIMEOUT`` cycles
    * - late
-     - Another enabled lane holds 29 words not yet claimed by a release, and
-       a word arrives there in a cycle with no release, while this lane is
-       empty and owed words
+     - The lane holds no word and is owed words, and a word arrives at another
+       enabled lane that then leads it by 30 words
 
-A lane counts as empty in a cycle only if no word arrives there in that
-cycle. A lane may therefore trail another enabled lane by up to 29 words, and
-at 30 it is disabled as late. Words that wait for expected and mask words
+A lane leads another by the number of words that it has received in this run
+beyond those that the other has received, arrivals in the same cycle
+included. A lane may therefore trail another enabled lane by up to 29 words.
+At 30 it is disabled as late in the cycle of that arrival, and the release
+goes on in the same cycle. Words that wait for expected and mask words
 do not add to the skew, because the stimulus is at most 16 payload words
 ahead of them, so a leading lane holds at most the larger of the two. A
 device returns at most one word per cycle, and one that sends a word it is
@@ -498,11 +499,13 @@ operation without a fill reset.
 
 Full throughput holds for round trips of up to 64 core cycles. Longer round
 trips work at a lower rate, because the expected and mask halves are freed
-later, and are bounded only by ``TIMEOUT``. If a lane holds 29 unclaimed words, a word arrives
-there with no release and no lane is late, the full lane itself is disabled
-with the overflow cause. The remaining FIFO entries hold the arriving word
-and the words claimed by releases in flight, so no word is lost. ``TIMEOUT``
-must exceed the longest round trip, and 0 stands for 65,536 cycles. A pause common to every lane
+later, and are bounded only by ``TIMEOUT``. A lane holds at most 30 words
+not yet claimed by a release, a lead of 29 words and the word that the next
+release claims. If a lane holds 30 such words and a word arrives there in a
+cycle with no release, the lane is disabled with the overflow cause. The two
+other FIFO entries hold the words claimed by releases in flight, and the
+arriving word takes the entry that is read in the same cycle, so no word is
+lost. ``TIMEOUT`` must exceed the longest round trip, and 0 stands for 65,536 cycles. A pause common to every lane
 never disables a lane, because a lane that is owed nothing does not time
 out. A disabled lane takes no part in release and logs nothing more in this
 run. Once every lane is disabled, owed words are stepped through without

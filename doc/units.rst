@@ -176,10 +176,14 @@ Lanes and the alignment controller
    * - ``has_word``
      - lane
      - The FIFO holds a word not yet claimed by a release in flight
-   * - ``overflow``
+   * - ``arriving``
      - lane
-     - A word arrives in a cycle with no release while the lane holds 29
-       words not claimed by a release
+     - A word arrives in this cycle
+   * - ``arrival_high``, ``arrival_full``
+     - lane
+     - A word arrives in this cycle while the lane holds at least 29, or 30,
+       words not claimed by a release (registered one cycle ahead from
+       ``site_rx_valid``)
    * - ``owed``
      - lane
      - The lane is owed at least one word

@@ -277,7 +277,9 @@ module pectolite_sde #(
 
   // Alignment controller shared by the lanes
   logic [SITES-1:0] lane_has_word;
-  logic [SITES-1:0] lane_overflow;
+  logic [SITES-1:0] lane_arriving;
+  logic [SITES-1:0] lane_arrival_high;
+  logic [SITES-1:0] lane_arrival_full;
   logic [SITES-1:0] lane_owed;
   logic [SITES-1:0] lane_late;
   logic [SITES-1:0] lane_full_disable;
@@ -290,7 +292,9 @@ module pectolite_sde #(
       .run_start         (run_start),
       .lane_enabled      (lane_enabled),
       .lane_has_word     (lane_has_word),
-      .lane_overflow     (lane_overflow),
+      .lane_arriving     (lane_arriving),
+      .lane_arrival_high (lane_arrival_high),
+      .lane_arrival_full (lane_arrival_full),
       .lane_owed         (lane_owed),
       .resp_pending      (resp_pending),
       .resp_next_ready   (resp_next_ready),
@@ -325,7 +329,9 @@ module pectolite_sde #(
         .site_fail         (lane_fail[s]),
         .enabled           (lane_enabled[s]),
         .has_word          (lane_has_word[s]),
-        .overflow          (lane_overflow[s]),
+        .arriving          (lane_arriving[s]),
+        .arrival_high      (lane_arrival_high[s]),
+        .arrival_full      (lane_arrival_full[s]),
         .owed              (lane_owed[s]),
         .busy              (lane_busy[s]),
         .disable_late      (lane_late[s]),

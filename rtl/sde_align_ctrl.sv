@@ -7,7 +7,9 @@ module sde_align_ctrl #(
     input  logic             run_start,
     input  logic [SITES-1:0] lane_enabled,
     input  logic [SITES-1:0] lane_has_word,
-    input  logic [SITES-1:0] lane_overflow,
+    input  logic [SITES-1:0] lane_arriving,
+    input  logic [SITES-1:0] lane_arrival_high,
+    input  logic [SITES-1:0] lane_arrival_full,
     input  logic [SITES-1:0] lane_owed,
     input  logic             resp_pending,
     input  logic             resp_next_ready,
@@ -17,31 +19,36 @@ module sde_align_ctrl #(
     output logic             exp_wait
 );
 
-  logic [SITES-1:0] overflowing;
-  logic             any_overflow;
-  logic             any_late;
+  logic [SITES-1:0] high;
+  logic [SITES-1:0] full;
+  logic             any_high;
+  logic             any_full;
+  logic [SITES-1:0] empty;
   logic [SITES-1:0] blocking;
 
-  // Find the late lanes
-  assign overflowing = lane_enabled & lane_overflow;
-  assign any_overflow = |overflowing;
-  assign lane_late = lane_enabled & lane_owed & ~lane_has_word & {SITES{any_overflow}};
-  assign any_late = |lane_late;
+  // Find the late lanes, those that another lane's arrival leaves 30 words
+  // behind. An arrival in an empty lane offsets one in a lane at 29.
+  assign high = lane_enabled & lane_arrival_high;
+  assign full = lane_enabled & lane_arrival_full;
+  assign any_high = |high;
+  assign any_full = |full;
+  assign empty = lane_enabled & lane_owed & ~lane_has_word;
+  assign lane_late = empty & ({SITES{any_full}} | (~lane_arriving & {SITES{any_high}}));
 
   // Release once every enabled lane holds a word. A lane that is disabled as
-  // late in this cycle no longer holds the release back, so the full lane
-  // starts to drain one cycle earlier.
+  // late in this cycle no longer holds the release back, so the leading lanes
+  // drain in the cycle of the arrival.
   assign blocking = lane_enabled & ~lane_has_word & ~lane_late;
   assign release_word = resp_next_ready && resp_pending && blocking == '0;
 
-  // Disable a full lane only when nothing else lets it drain
-  assign lane_full_disable = overflowing & {SITES{!any_late && !release_word}};
+  // Disable a full lane that gets no release
+  assign lane_full_disable = full & {SITES{!release_word}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       exp_wait <= 1'b0;
     end else begin
-      exp_wait <= any_overflow && !resp_next_ready;
+      exp_wait <= any_full && !resp_next_ready;
     end
   end
 

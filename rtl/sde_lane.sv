@@ -18,7 +18,9 @@ module sde_lane (
     output logic         site_fail,
     output logic         enabled,
     output logic         has_word,
-    output logic         overflow,
+    output logic         arriving,
+    output logic         arrival_high,
+    output logic         arrival_full,
     output logic         owed,
     output logic         busy,
     input  logic         disable_late,
@@ -42,11 +44,13 @@ module sde_lane (
 
   localparam int FIFO_DEPTH = 32;
 
-  // An arrival counts as an overflow once 29 words wait unclaimed. The three
-  // entries above that take the arrival itself and the two claimed words that
-  // are read only two cycles after their release, so a lane that survives the
-  // late rule loses no word.
-  localparam logic [5:0] FULL_LEVEL = 6'd29;
+  // A lane may hold 30 unclaimed words: the 29 by which it may lead the
+  // latest lane and the one that the release of the same cycle claims. With
+  // the two claimed words that are read two cycles after their release, this
+  // fills all 32 entries, so an arrival at 30 with no release must disable a
+  // lane in that same cycle.
+  localparam logic [5:0] HIGH_LEVEL = 6'd29;
+  localparam logic [5:0] FULL_LEVEL = 6'd30;
 
   typedef struct packed {
     logic [3:0]  word_index;
@@ -107,6 +111,7 @@ module sde_lane (
 
   assign sent = bcast_valid && enabled;
   assign received = rx_valid && enabled;
+  assign arriving = received;
 
   always_comb begin
     owed_count_next = owed_count;
@@ -187,32 +192,45 @@ module sde_lane (
   // Track unclaimed words and releases in flight
   logic       claim;
   logic [5:0] unclaimed;
+  logic [5:0] unclaimed_added;
   logic       claimed_one;
   logic       claimed_two;
   logic       has_word_next;
+  logic       high_next;
+  logic       full_next;
 
   assign claim = release_word && enabled && has_word;
+  assign unclaimed_added = unclaimed + 6'(received);
 
   // Select on the late release after the rest is settled
   always_comb begin
     if (claim) begin
       has_word_next = unclaimed > 6'd1 || (has_word && received);
+      high_next = unclaimed_added > HIGH_LEVEL;
+      full_next = unclaimed_added > FULL_LEVEL;
     end else begin
       has_word_next = has_word || received;
+      high_next = unclaimed_added >= HIGH_LEVEL;
+      full_next = unclaimed_added >= FULL_LEVEL;
     end
   end
 
+  // Flag the level that the next arrival meets, one cycle ahead from the
+  // input port, so that the late and overflow decisions fall in the cycle of
+  // that arrival.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       unclaimed <= '0;
       has_word <= 1'b0;
-      overflow <= 1'b0;
+      arrival_high <= 1'b0;
+      arrival_full <= 1'b0;
       claimed_one <= 1'b0;
       claimed_two <= 1'b0;
     end else begin
       unclaimed <= unclaimed + 6'(received) - 6'(claim);
       has_word <= has_word_next;
-      overflow <= received && !claim && unclaimed >= FULL_LEVEL;
+      arrival_high <= site_rx_valid && high_next;
+      arrival_full <= site_rx_valid && full_next;
       claimed_one <= claim;
       claimed_two <= claimed_one;
     end
@@ -419,9 +437,16 @@ module sde_lane (
   assert property (@(posedge clk) disable iff (!rst_n)
       received && !flush |-> 32'(unclaimed) + 32'(claimed_one) < FIFO_DEPTH);
 
-  // Every arrival at a full FIFO is flagged
+  // Every arrival at a full FIFO is flagged in its own cycle, and no other
   assert property (@(posedge clk) disable iff (!rst_n)
-      received && !claim && !flush && unclaimed >= FULL_LEVEL |=> overflow);
+      arrival_high == (received && unclaimed >= HIGH_LEVEL));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+      arrival_full == (received && unclaimed >= FULL_LEVEL));
+
+  // An enabled lane never holds more than 30 unclaimed words
+  assert property (@(posedge clk) disable iff (!rst_n)
+      enabled |-> unclaimed <= FULL_LEVEL);
 
   // A released word reaches the site_fail register six cycles later, within
   // the budget of 12
