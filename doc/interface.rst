@@ -461,7 +461,9 @@ run start, ``site_rx`` words are ignored and flag nothing. After a run ends,
 a lane that took part in it still flags a stray word until the next run
 starts. A lane is owed one word for each
 stimulus word (payload or trailer) sent since the run started, less the words
-it has received. A lane is disabled,
+it has received. A word is owed from the cycle in which it is on
+``site_tx_data`` to the cycle in which its answer is on ``site_rx_data``,
+both included. A lane is disabled,
 and its cause flag set in ``LANE_STATUS``, in these cases:
 
 .. list-table::

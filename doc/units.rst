@@ -114,7 +114,8 @@ Engine to lanes
 
 ``bcast_valid``, ``bcast_last`` and ``bcast_data`` are the broadcast
 register (stage 9 of the stimulus pipeline). Each lane registers them into
-its ``site_tx_*`` ports (stage 10), and counts a word owed for each one.
+its ``site_tx_*`` ports (stage 10), and counts a word owed for each one as it
+leaves that register.
 
 The alignment controller asserts ``release_word`` in a cycle ``D`` when
 ``resp_next_ready`` is 1, ``resp_pending`` is 1, and every enabled lane

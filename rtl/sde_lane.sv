@@ -102,14 +102,17 @@ module sde_lane (
     end
   end
 
-  // Count owed words
+  // Count owed words. A word counts as it leaves the output register and its
+  // answer as it leaves the input register, so the owed count and the input
+  // register both describe the port cycle before, and the time-out counts
+  // exactly the idle cycles seen at the ports.
   logic        sent;
   logic        received;
   logic [16:0] owed_count;
   logic [16:0] owed_count_next;
   logic        owed_next;
 
-  assign sent = bcast_valid && enabled;
+  assign sent = site_tx_valid && enabled;
   assign received = rx_valid && enabled;
   assign arriving = received;
 
