@@ -307,11 +307,11 @@ A pattern set is all the stimulus, expected and mask beats up to and
 including the beat with ``fill_tlast`` = 1. The beats of the three types may
 come in any order and interleave freely. Within one type, beats are taken in
 stream order, and word ``4*n+i`` of a type is word ``i`` of its ``n``-th beat
-in the set. A set holds at most 64 beats of each type (256 words). A set's
-stimulus is its sum of advances divided by 64, rounded down, in words. Any
-further words of its last stimulus beat are padding, and are written but
-never sent, and likewise a set's expected and mask words beyond its ``N``
-slots. A set's stimulus is sent only once the set is closed.
+in the set. A set holds at most 64 beats of each type (256 words). A set
+carries ``W`` stimulus words (Sequencer and stimulus). Any further words of
+its last stimulus beat are padding, and are written but never sent, and
+likewise a set's expected and mask words beyond its ``N`` slots. A set's
+stimulus is sent only once the set is closed.
 
 Schedule beats are not part of a set and are not counted by ``fill_tlast``.
 They pass the dispatcher in stream order with the stimulus beats, so send
@@ -387,17 +387,23 @@ It steps through ``SET_COUNT`` pattern sets. Within each set it steps
 ``LOOPS`` times through the slots from ``SLOT_RANGE.FIRST`` to
 ``SLOT_RANGE.LAST``, so a set has ``N = LOOPS * (LAST - FIRST + 1)`` slots.
 ``N`` must be at most 256, and each set must hold ``N`` expected words,
-``N`` mask words, and stimulus words whose 64-bit count equals the set's sum
-of advances divided by 64. The engine does not check these counts.
+``N`` mask words, and ``W`` stimulus words, where ``W`` is the set's sum of
+advances divided by 64, rounded down. The engine does not check these counts.
 
-Stimulus is one bit stream: the stimulus words of all sets in order, bit
-``b`` of the stream being bit ``b mod 64`` of word ``b / 64``. Bits past the
-end of the run's last set read as 0. A slot with
+Each set's stimulus is its own bit stream. Bit ``b`` of a set's stream is
+bit ``b mod 64`` of the set's stimulus word ``b / 64`` while ``b`` is below
+``64*W``, and bits from ``64*W`` on read as 0. The first slot of every set
+takes its bits from position 0 of its own set's stream. A slot with
 advance ``a`` at stream position ``p`` takes bits ``p`` to ``p+a-1`` as bits
 0 to ``a-1`` of a 64-bit word whose other bits are 0, and the stream position
 becomes ``p+a``. The word passes the stimulus network with the slot's
 settings and is ANDed with the slot's valid mask. The result is one payload
 word.
+
+A set whose sum of advances is a multiple of 64 therefore uses exactly its
+``W`` words. In a set with a remainder, the last slots take the bits past
+``64*W`` as 0. No set reads another set's words, so the slots of a set wait
+only for that set's stimulus.
 
 Payload words go out in slot order, 15 to a packet, followed by a trailer
 word. The last packet of a run may hold fewer than 15 payload words, and its
