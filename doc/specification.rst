@@ -197,9 +197,9 @@ Pattern buffers and swaps
 Stimulus (``u_stim0``, ``u_stim1``), expected (``u_exp0``, ``u_exp1``) and mask
 (``u_mask0``, ``u_mask1``) each have a ping-pong pair of ``fakeram_256x64`` macros, and a pattern set
 takes one half of each pair. Each type swaps independently, at its read
-pointer. The stimulus prefetch moves into the next half as soon as it has read
-the last word of the current one, provided that the next set's stimulus is
-complete. The response side moves its expected and mask reads into the next
+pointer. The stimulus prefetch moves into the next half as soon as it has
+taken the last word of the current set, provided that the next set's stimulus
+is complete. The response side moves its expected and mask reads into the next
 half right after its read for the last payload word of the current set, and
 hands the old half to the fill at that point. Neither stream has a gap at a
 swap.
@@ -255,8 +255,18 @@ table, and adds each one a cycle after the read to keep the lookup off the
 adder path. The sum of one pass is then multiplied by ``LOOPS`` in nine
 shift-and-add steps. The result gives the set's slot count, which the
 response buffers use to count and cap the set's expected and mask words, and
-its stimulus word count, at which the stimulus buffers end the set's read. The fill's write count plays
-no part, so the padding of a set's last stimulus beat is never read.
+its stimulus word count ``W``. The stimulus buffers read the set's ``W``
+words and, when the sum of advances leaves a remainder, pass one zero word
+after them in place of a read. The fill's write count plays no part, so the
+padding of a set's last stimulus beat is never read.
+
+The sequencer issues a slot only once the window and the prefetch queue hold
+the bits of its advance, counting 64 bits for every word pushed. The last
+slot of a set with a zero word ends the set: the window drops what is left of
+that word and returns its offset to 0, and the sequencer clears the low six
+bits of its bit count, which are exactly the dropped bits. Each set
+therefore starts at its own first word, and its slots never wait for a later
+set's stimulus.
 
 The response buffers turn the expected and mask words written so far into an
 issue limit for the run. Each half counts the lesser of its expected and mask
@@ -281,7 +291,8 @@ Cycle    Stage
 2        Window update. The slot's own start offset and 128-bit window are
          registered for the rotator, and in the same cycle the offset plus
          the advance wraps and moves the window on from a four-word
-         prefetch queue for the next slot
+         prefetch queue for the next slot. The last slot of a set with a
+         zero word also drops that word and clears the offset
 3, 4     128-to-64 funnel rotator at the slot's start offset
 5, 6, 7  Benes network stages 0 to 3, 4 to 7 and 8 to 10, with the
          settings delayed to match

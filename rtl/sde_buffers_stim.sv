@@ -9,9 +9,9 @@ module sde_buffers_stim (
     output logic        stim_wr_free,
     input  logic        stim_set_done,
 
-    input  logic [8:0]  set_stim_words,
+    input  logic [8:0]  set_read_words,
+    input  logic        set_padded,
     input  logic        prefetch_on,
-    input  logic        prefetch_tail,
     input  logic        prefetch_space,
     output logic        set_passed,
     output logic        read_valid,
@@ -25,7 +25,8 @@ module sde_buffers_stim (
   logic [8:0] read_addr;
 
   // Read pointer. Each half is read for the set's own stimulus words only,
-  // so the padding in the set's last beat never enters the stream.
+  // so the padding in the set's last beat never enters the stream. A set
+  // whose sum of advances has a remainder ends with a zero word.
   logic       read_ready;
   logic [8:0] read_addr_next;
   logic       read_at_end;
@@ -35,10 +36,10 @@ module sde_buffers_stim (
 
   assign read_ready = complete[read_half];
   assign read_addr_next = read_addr + 9'd1;
-  assign read_at_end = read_addr == set_stim_words;
+  assign read_at_end = read_addr == set_read_words;
   assign read_fire = prefetch_on && prefetch_space && read_ready && !read_at_end;
-  assign read_last = read_addr_next == set_stim_words;
-  assign zero_fire = prefetch_tail && prefetch_space;
+  assign read_last = read_addr_next == set_read_words;
+  assign zero_fire = read_fire && read_last && set_padded;
 
   // The pointer leaves a half with its last read, or at once when the half is empty
   assign set_passed = prefetch_on && read_ready && (read_at_end || (read_fire && read_last));
@@ -79,6 +80,8 @@ module sde_buffers_stim (
 
   assign write0 = stim_wr_en && !fill_half;
   assign write1 = stim_wr_en && fill_half;
+  // The zero word's cycle reads the macro as well and its data is replaced,
+  // to keep the end compare off the macro enable
   assign read0 = read_fire && !read_half;
   assign read1 = read_fire && read_half;
 
@@ -100,7 +103,7 @@ module sde_buffers_stim (
       .rdata  (rdata1)
   );
 
-  // Read data in the cycle after the read, or a zero word after the last set
+  // Read data in the cycle after the read
   logic data_half;
   logic data_zero;
 
@@ -108,7 +111,7 @@ module sde_buffers_stim (
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= read_fire || zero_fire;
+      read_valid <= read_fire;
     end
   end
 

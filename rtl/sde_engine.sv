@@ -58,6 +58,7 @@ module sde_engine (
   logic [LAST_STAGE:0] token_payload;
   logic [LAST_STAGE:0] token_trailer;
   logic [LAST_STAGE:0] token_final;
+  logic [2:0]          token_drop;
   logic [5:0]          issue_slot;
   logic                bcast_final;
 
@@ -66,10 +67,12 @@ module sde_engine (
       token_payload[LAST_STAGE:1] <= '0;
       token_trailer[LAST_STAGE:1] <= '0;
       token_final[LAST_STAGE:1] <= '0;
+      token_drop[2:1] <= '0;
     end else begin
       token_payload[LAST_STAGE:1] <= token_payload[LAST_STAGE-1:0];
       token_trailer[LAST_STAGE:1] <= token_trailer[LAST_STAGE-1:0];
       token_final[LAST_STAGE:1] <= token_final[LAST_STAGE-1:0];
+      token_drop[2:1] <= token_drop[1:0];
     end
   end
 
@@ -92,7 +95,8 @@ module sde_engine (
   logic [5:0]  last_slot;
   logic [8:0]  last_pass;
   logic [8:0]  set_slots;
-  logic [8:0]  set_stim_words;
+  logic [8:0]  set_read_words;
+  logic        set_padded;
   logic        sized;
   logic [10:0] issue_limit;
   logic [5:0]  advance_slot;
@@ -115,7 +119,8 @@ module sde_engine (
       .last_slot      (last_slot),
       .last_pass      (last_pass),
       .set_slots      (set_slots),
-      .set_stim_words (set_stim_words),
+      .set_read_words (set_read_words),
+      .set_padded     (set_padded),
       .sized          (sized),
       .issue_limit    (issue_limit),
       .advance_slot   (advance_slot),
@@ -124,6 +129,7 @@ module sde_engine (
       .issue_payload  (token_payload[0]),
       .issue_trailer  (token_trailer[0]),
       .issue_final    (token_final[0]),
+      .issue_drop     (token_drop[0]),
       .issue_slot     (issue_slot)
   );
 
@@ -165,7 +171,6 @@ module sde_engine (
 
   // Stimulus buffers and prefetch
   logic        prefetch_on;
-  logic        prefetch_tail;
   logic        prefetch_space;
   logic        set_passed;
   logic [63:0] push_data;
@@ -178,9 +183,9 @@ module sde_engine (
       .stim_wr_data   (stim_wr_data),
       .stim_wr_free   (stim_wr_free),
       .stim_set_done  (stim_set_done),
-      .set_stim_words (set_stim_words),
+      .set_read_words (set_read_words),
+      .set_padded     (set_padded),
       .prefetch_on    (prefetch_on),
-      .prefetch_tail  (prefetch_tail),
       .prefetch_space (prefetch_space),
       .set_passed     (set_passed),
       .read_valid     (push),
@@ -201,12 +206,12 @@ module sde_engine (
       .set_count      (set_count),
       .sized          (sized),
       .prefetch_on    (prefetch_on),
-      .prefetch_tail  (prefetch_tail),
       .prefetch_space (prefetch_space),
       .set_passed     (set_passed),
       .push           (push),
       .push_data      (push_data),
       .update         (token_payload[2]),
+      .drop           (token_drop[2]),
       .advance        (stim_advance),
       .rot_window     (rot_window),
       .rot_offset     (rot_offset),

@@ -17,7 +17,8 @@ module sde_sequencer (
     output logic [5:0]  last_slot,
     output logic [8:0]  last_pass,
     output logic [8:0]  set_slots,
-    output logic [8:0]  set_stim_words,
+    output logic [8:0]  set_read_words,
+    output logic        set_padded,
     output logic        sized,
     input  logic [10:0] issue_limit,
 
@@ -28,6 +29,7 @@ module sde_sequencer (
     output logic        issue_payload,
     output logic        issue_trailer,
     output logic        issue_final,
+    output logic        issue_drop,
     output logic [5:0]  issue_slot
 );
 
@@ -61,6 +63,7 @@ module sde_sequencer (
   logic issue;
   logic slot_wrap;
   logic pass_wrap;
+  logic set_end;
   logic run_end;
   logic trailer_now;
   logic within_limit;
@@ -68,15 +71,20 @@ module sde_sequencer (
   assign issue = active && !sizing && !trailer_due && !run_abort && within_limit && credit >= {3'b000, next_advance};
   assign slot_wrap = slot == last_slot;
   assign pass_wrap = pass == last_pass;
-  assign run_end = slot_wrap && pass_wrap && set == last_set;
+  assign set_end = slot_wrap && pass_wrap;
+  assign run_end = set_end && set == last_set;
   assign trailer_now = trailer_due || (run_abort && active && packet_words != 4'd0);
 
-  // Credit update, both cases formed ahead of the issue decision
+  // Credit update, both cases formed ahead of the issue decision. At a set's
+  // end the credit left over in the low six bits is the unread part of the
+  // set's zero word, which the window drops, so those bits are cleared.
   logic [9:0] credit_added;
   logic [9:0] credit_claimed;
+  logic [9:0] credit_closed;
 
   assign credit_added = credit + (push ? 10'd64 : 10'd0);
   assign credit_claimed = credit_added - {3'b000, next_advance};
+  assign credit_closed = {credit_claimed[9:6], 6'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,7 +103,13 @@ module sde_sequencer (
       credit <= '0;
     end else begin
       starting <= 1'b0;
-      credit <= issue ? credit_claimed : credit_added;
+      if (!issue) begin
+        credit <= credit_added;
+      end else if (set_end) begin
+        credit <= credit_closed;
+      end else begin
+        credit <= credit_claimed;
+      end
 
       // Packet of 15 payload words, then a trailer
       if (trailer_now) begin
@@ -194,8 +208,14 @@ module sde_sequencer (
     end
   end
 
-  // Stimulus words of a set, without the padding of its last beat
-  assign set_stim_words = set_bits[14:6];
+  // Words that the prefetch reads for each set: its stimulus words, then one
+  // zero word when the sum of advances leaves a remainder. The count is
+  // registered, since the prefetch starts a cycle after the set is sized.
+  assign set_padded = set_bits[5:0] != 6'd0;
+
+  always_ff @(posedge clk) begin
+    set_read_words <= set_bits[14:6] + {8'd0, set_padded};
+  end
 
   // Payloads issued in this run, held to 16 ahead of the expected and mask words written
   logic [10:0]        issued;
@@ -258,10 +278,12 @@ module sde_sequencer (
       issue_payload <= 1'b0;
       issue_trailer <= 1'b0;
       issue_final <= 1'b0;
+      issue_drop <= 1'b0;
     end else begin
       issue_payload <= issue;
       issue_trailer <= trailer_now;
       issue_final <= trailer_now && (final_due || (run_abort && active));
+      issue_drop <= issue && set_end && set_padded;
     end
   end
 

@@ -40,9 +40,9 @@ module dispatch_retry (
     input  logic         exp_wr_ready,
     input  logic         mask_wr_ready,
     input  logic         resp_wr_free,
-    input  logic [8:0]   set_stim_words,
+    input  logic [8:0]   set_read_words,
+    input  logic         set_padded,
     input  logic         prefetch_on,
-    input  logic         prefetch_tail,
     input  logic         prefetch_space
 );
 
@@ -98,9 +98,9 @@ module dispatch_retry (
       .stim_wr_data   (stim_wr_data),
       .stim_wr_free   (stim_wr_free),
       .stim_set_done  (stim_set_done),
-      .set_stim_words (set_stim_words),
+      .set_read_words (set_read_words),
+      .set_padded     (set_padded),
       .prefetch_on    (prefetch_on),
-      .prefetch_tail  (prefetch_tail),
       .prefetch_space (prefetch_space),
       .set_passed     (),
       .read_valid     (),
