@@ -143,9 +143,11 @@ module sde_ring_node (
       address <= in_data;
     end
 
+    // Keep the request's data when a core reset ends the access in the same
+    // cycle as its acknowledge, because the response then has status 1.
     if (take_byte && position[2]) begin
       frame_data <= {in_data, frame_data[31:8]};
-    end else if (state == STATE_ACCESS && request && acknowledge_sync && !command_write) begin
+    end else if (state == STATE_ACCESS && rst_ring_core_n && request && acknowledge_sync && !command_write) begin
       frame_data <= read_data;
     end
   end
