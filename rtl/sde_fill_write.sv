@@ -29,11 +29,14 @@ module sde_fill_write
   assign clear = !rst_fill_n || !rst_fill_core_n;
 
   // Handshake at the port
+  // The core reset reaches the port only through the ready register, so
+  // that the port changes at clock edges alone. The fill reset resets the
+  // stream itself and gates the port at once.
   logic ready;
   logic accept;
   logic set_beat;
 
-  assign fill_tready = ready && rst_fill_n && rst_fill_core_n;
+  assign fill_tready = ready && rst_fill_n;
   assign accept = fill_tvalid && fill_tready;
   assign set_beat = fill_tuser != TAG_SCHED;
 
@@ -51,6 +54,8 @@ module sde_fill_write
   end
 
   // Drop the rest of a set that a core reset cut in two
+  // The flag is loaded at every edge of the core reset, so its last load
+  // counts the beat taken at the edge that first sees the reset.
   always_ff @(posedge clk) begin
     if (!rst_fill_n) begin
       dropping <= 1'b0;
