@@ -183,7 +183,8 @@ Ports
        the RTL
 
 All ``site_*`` ports are timed against ``core_clk_out``. Data ports change
-only on rising edges of their own clock.
+only on rising edges of their own clock. The one exception is the fall of
+``fill_tready`` in a fill reset (Clocks and resets).
 
 Clocks and resets
 -----------------
@@ -235,22 +236,33 @@ must reach: ``ring_clk`` (10 ns) for the core and ring resets, and
 asserted at any time, alone or with the others.
 
 While a reset is asserted, and until the logic behind a port has left it, no
-port accepts a transfer: ``fill_tready`` is 0, ring frames are answered as
-described below, and ``site_tx_valid`` and ``site_fail`` are 0.
-``site_rx_*`` is ignored during a core reset.
+port accepts a transfer: ``fill_tready`` is 0 from the point given below, ring
+frames are answered as described below, and ``site_tx_valid`` and
+``site_fail`` are 0. ``site_rx_*`` is ignored during a core reset.
+
+The fill reset resets the fill stream itself, so ``fill_tready`` falls at once
+when ``fill_rst_n`` falls. No beat is taken at a rising edge of ``fill_clk`` at
+which ``fill_rst_n`` is low, whatever the controller samples there, and you
+must hold the controller's side of the stream in reset with it. The core reset
+reaches ``fill_tready`` only at a rising edge of ``fill_clk``, the first or
+second after ``core_rst_n`` falls. A beat can still be taken at that edge, and
+it counts like any other beat.
 
 After a core reset alone
   The core is cleared: no run is active, every buffer half is empty, the
   configuration registers return to their reset values. The schedule tables
   keep their contents, so they need not be loaded again. The fill side keeps
-  its in-set flag. If a set was only partly accepted when the core reset
-  came, every beat after the reset up to and including the next
-  ``fill_tlast`` is accepted and dropped, so that the rest of the interrupted
-  set is never taken as a new one. The FIFO is emptied by the flush
-  handshake before ``fill_tready`` rises again.
+  its in-set flag, which counts every beat taken up to and including the edge
+  at which ``fill_tready`` falls. Those beats are lost, because the FIFO is
+  emptied by the flush handshake before ``fill_tready`` rises again. If a set
+  was only partly taken at that edge, every later beat up to and including
+  the next ``fill_tlast`` is accepted and dropped, so that the rest of the
+  interrupted set is never taken as a new one. If the last beat of a set was
+  taken at that edge, no beat is dropped and the next set is taken whole.
 
 After a fill reset alone
-  The fill side is cleared, including the in-set flag. The core empties the
+  The fill side is cleared, including the in-set flag, so the first beat
+  taken after the reset starts a new set. The core empties the
   FIFO through the flush handshake, so every beat still in the FIFO is
   dropped, closed sets included, and the core drops a set whose writes into
   the buffers were not closed by ``fill_tlast``. A run in progress waits for stimulus, as it would for a
@@ -282,7 +294,8 @@ Fill stream
 
 The fill stream is AXI4-Stream. A beat is taken on a rising edge of
 ``fill_clk`` when ``fill_tvalid`` and ``fill_tready`` are both 1.
-``fill_tready`` may fall when the FIFO is full.
+``fill_tready`` may fall when the FIFO is full, and falls in a reset (Clocks
+and resets).
 
 .. list-table::
    :header-rows: 1

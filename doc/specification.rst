@@ -154,12 +154,15 @@ ASAP7 scan flop has an asynchronous one.
 A reset of one domain clears that domain and, through the synchronizer in the
 far domain, the far end of each crossing that it touches. The ring handshake
 idles at 0 on both sides after either reset, and a ring request made while the
-core is in reset is answered with an error status. ``fill_tready`` is gated by
-the asynchronously asserted outputs of the fill reset synchronizer and of the
-fill-side synchronizer of ``core_rst_n``, so no beat is taken once either
-reset is asserted. The FIFO pointers are cleared only through the flush
-handshake, and the read side ignores the synchronized write pointer until the
-flush ends. Ring input is captured in flops without reset, and a frame that
+core is in reset is answered with an error status. ``fill_tready`` comes from
+the fill side's ready register, which both resets clear at a ``fill_clk``
+edge, and the fill side decides from the same register whether a beat is
+taken and how it counts for the in-set flag, so the block and the controller
+agree on every beat outside a fill reset. Only the fill reset also gates the
+port, with the asynchronously asserted output of its synchronizer, because it
+resets the stream at both ends. The FIFO pointers are cleared only through the
+flush handshake, and the read side ignores the synchronized write pointer until
+the flush ends. Ring input is captured in flops without reset, and a frame that
 starts before the ring reset is released is dropped whole.
 
 The fill side keeps an in-set flag that only the fill reset clears. After a
