@@ -88,8 +88,9 @@ the RTL freeze (Clock mux join review).
        and the pulse width measured at every corner. Not yet met as built:
        the NOR3 and inverter join took the OR3x2's 16 ps lag away, but the
        buffer tree's own lag differs by about 5 ps between SS and TT, and
-       the narrowest pulse is 349.2 ps at SS and 341.6 ps at FF (clock
-       mux join review, J1 and J2), listed as a miss.
+       the narrowest low pulse, given in Pectolite-SDE integration notes,
+       section Clocks, is listed as a miss (clock mux join review, J1 and
+       J2).
      - ``make clock-check`` at every corner, which alone measures the 350
        ps target, and ``+test=mode_switch`` on the RTL and
        ``make modeswitch-netlist`` on the routed netlist

@@ -193,8 +193,8 @@ Clocks and resets
 while it is 1. After a change of ``core_clk_sel`` the old clock stops low
 within five of its own cycles, and the new one starts after it with a first
 high pulse of full width. No high or low pulse of ``core_clk`` is shorter than
-the high or low phase of the slower of the two clocks involved, less the
-clock tree's distortion (at least 350 ps). The mux holds the selected value
+a phase of ``pll_a``, less the clock tree's distortion (Pectolite-SDE
+integration notes, section Clocks). The mux holds the selected value
 in a register and takes a new value of ``core_clk_sel`` only once the clock
 that it last chose is running. A select pulse shorter than a switch (about
 eight cycles of the slower clock) can therefore be ignored, or acted on after
@@ -324,7 +324,9 @@ in the set. A set holds at most 64 beats of each type (256 words). A set
 carries ``W`` stimulus words (Sequencer and stimulus). Any further words of
 its last stimulus beat are padding, and are written but never sent, and
 likewise a set's expected and mask words beyond its ``N`` slots. A set's
-stimulus is sent only once the set is closed.
+stimulus words are read only once the set is closed. A slot with advance 0
+reads none, so its payload word can leave before its set is closed, and its
+response waits for the set's expected and mask words.
 
 Schedule beats are not part of a set and are not counted by ``fill_tlast``.
 They pass the dispatcher in stream order with the stimulus beats, so send
@@ -648,7 +650,9 @@ Registers are 32 bits wide. Reserved bits read as 0.
      - 0 ``START`` (write 1 to start a run), 1 ``ABORT`` (write 1 to end
        the run after the current slot, closing the packet with its trailer;
        the unread words of the current sets stay in the buffers, so apply a
-       core reset before the next run); both written together while idle
+       core reset before the next run, and ``STATUS`` can show ``DRAINING``
+       until that reset if payload words of a set that never came had gone
+       out, as described in Fill stream); both written together while idle
        have no effect at all, so no slot is sent and nothing is cleared
    * - 0x02
      - ``STATUS``
@@ -709,7 +713,7 @@ Registers are 32 bits wide. Reserved bits read as 0.
    * - 0x0C
      - ``LOG_DATA``
      - RO
-     - 0
+     - undefined
      - The selected word of the selected fail log entry
    * - 0x10 + s
      - ``FAIL_COUNT`` of lane ``s``

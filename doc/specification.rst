@@ -275,7 +275,7 @@ The response buffers turn the expected and mask words written so far into an
 issue limit for the run. Each half counts the lesser of its expected and mask
 words, capped at the set's slot count, and the limit is the run index of the
 first word not yet written plus 15. The sequencer counts its issued payload
-words and holds the next slot when the count would pass the limit. The limit
+words and holds the next slot while its run index is above the limit. The limit
 passes three register stages on its way, so it only lags the writes and never
 lets a slot through early.
 
@@ -696,9 +696,9 @@ because the limit is judged with the derates:
      - 359.2 ps
      - 350 ps
    * - Narrowest low pulse
-     - 348.4 ps
-     - 346.0 ps
-     - 345.2 ps
+     - Pectolite-SDE integration notes, section Clocks
+     -
+     -
      - 350 ps
 
 Each buffer stage delays the fall by 0.2 to 1.4 ps more than the rise at
@@ -1041,9 +1041,10 @@ Where a gate fits
 ~~~~~~~~~~~~~~~~~
 
 The clock figures of release 1.1 must not get worse: insertion at most
-387.8 ps at SS, skew at most 60 ps, low pulses of at least 348.4, 346.0 and
-345.2 ps and high pulses of at least 351.6, 358.4 and 359.2 ps at SS, TT
-and FF, at every register and macro clock pin. The tree builder's result moves with any change
+387.8 ps at SS, skew at most 60 ps, low pulses no narrower than those given
+in Pectolite-SDE integration notes, section Clocks, and high pulses of at
+least 351.6, 358.4 and 359.2 ps at SS, TT and FF, at every register and
+macro clock pin. The tree builder's result moves with any change
 of placement: with the same settings, the closure and release runs came out
 at 363.6 to 399.2 ps of insertion at SS and 341.6 to 346.5 ps of low pulse
 at FF (Core clock pulse width run record). Trial layouts of all 23 gates
