@@ -199,7 +199,11 @@ in a register and takes a new value of ``core_clk_sel`` only once the clock
 that it last chose is running. A select pulse shorter than a switch (about
 eight cycles of the slower clock) can therefore be ignored, or acted on after
 the current switch ends. Words in flight are neither lost nor repeated across
-a switch, because the whole core stops and starts with its clock.
+a switch, because the whole core stops and starts with its clock. Outside
+scan mode a core reset stops ``core_clk`` and ``core_clk_out`` low at once,
+and a high pulse in progress keeps its full width. After ``core_rst_n``
+rises, both start again with a first high pulse of full width, within about
+four ``pll_a`` cycles in F-high and about five ``pll_b`` cycles in F-low.
 
 In scan mode (``scan_mode`` = 1) both PLL legs are off and ``core_clk``,
 the fill domain and the ring domain are all clocked by ``scan_clk``.
@@ -504,6 +508,8 @@ and its cause flag set in ``LANE_STATUS``, in these cases:
      - The lane holds no word and is owed words, and a word arrives at another
        enabled lane that then leads it by 30 words
 
+A word that meets several causes sets the flag of each.
+
 A lane leads another by the number of words that it has received in this run
 beyond those that the other has received, arrivals in the same cycle
 included. A lane may therefore trail another enabled lane by up to 29 words.
@@ -532,7 +538,8 @@ lost. ``TIMEOUT`` must exceed the longest round trip, and 0 stands for 65,536 cy
 never disables a lane, because a lane that is owed nothing does not time
 out. A disabled lane takes no part in release and logs nothing more in this
 run. Once every lane is disabled, owed words are stepped through without
-compare, so the run ends.
+compare, one a cycle as their expected and mask words are written, so the
+run ends.
 
 The deframer of each lane checks each released trailer: a CRC mismatch and
 a sequence mismatch are logged, and so is a trailer flag
@@ -570,7 +577,9 @@ entry addresses 0 to 255 in order. At 256 entries logging stops, and
 A lane write to the fail log goes ahead of a ring read. The read is served
 in the first cycle in which the lane does not write, and then sees every
 entry written before it. A run start clears only the entry count and
-``FAIL_COUNT``, so entries at and above the count hold older data.
+``FAIL_COUNT``, so entries at and above the count hold older data. No reset
+clears the fail logs, and an entry that was never written reads as undefined
+data.
 
 A word with several errors gets one entry, with the first type that applies
 in this order: framing, sequence, CRC, compare. A framing entry at a payload
@@ -652,13 +661,15 @@ Registers are 32 bits wide. Reserved bits read as 0.
        the unread words of the current sets stay in the buffers, so apply a
        core reset before the next run, and ``STATUS`` can show ``DRAINING``
        until that reset if payload words of a set that never came had gone
-       out, as described in Fill stream); both written together while idle
-       have no effect at all, so no slot is sent and nothing is cleared
+       out, as described in Fill stream). Written while idle, ``ABORT`` has
+       no effect, alone or together with ``START``, so no slot is sent and
+       nothing is cleared. Reads as 0.
    * - 0x02
      - ``STATUS``
      - RO
      - 1
-     - 0 ``IDLE``, 1 ``RUNNING`` (slots or the last trailer still to
+     - 0 ``IDLE`` (1 exactly when ``RUNNING`` and ``DRAINING`` are both
+       0), 1 ``RUNNING`` (slots or the last trailer still to
        send), 2 ``DRAINING`` (responses still owed or in a lane; can be 1
        together with ``RUNNING``)
    * - 0x03
@@ -721,8 +732,7 @@ Registers are 32 bits wide. Reserved bits read as 0.
      - 0
      - Failing words and bad trailers in this run
 
-The engine is idle when no run is active and no response word is owed by an
-enabled lane. ``STATUS.IDLE`` rises only then, so software that polls for it
+The engine is idle while ``STATUS.IDLE`` is 1, so software that polls for it
 may load new schedules at once. Writes to ``SLOT_RANGE``, ``LOOPS``,
 ``SET_COUNT``, ``LANE_ENABLE`` and ``TIMEOUT`` while the engine is not idle
 take effect at the next run. ``CONTROL.START`` while not idle is ignored.
