@@ -261,8 +261,10 @@ After a core reset alone
   emptied by the flush handshake before ``fill_tready`` rises again. If a set
   was only partly taken at that edge, every later beat up to and including
   the next ``fill_tlast`` is accepted and dropped, so that the rest of the
-  interrupted set is never taken as a new one. If the last beat of a set was
-  taken at that edge, no beat is dropped and the next set is taken whole.
+  interrupted set is never taken as a new one. A schedule beat among them is
+  dropped as well, without setting ``ERROR.SCHED_DROP``. If the last beat of
+  a set was taken at that edge, no beat is dropped and the next set is taken
+  whole.
 
 After a fill reset alone
   The fill side is cleared, including the in-set flag, so the first beat
@@ -288,8 +290,9 @@ After a ring reset alone
   edge of ``ring_clk`` after ``ring_rst_n`` rises. A frame whose first byte
   is sampled at that edge or later is taken. A frame whose first byte is
   sampled earlier, including at the first edge after the rise, is dropped
-  whole, even if the reset ends within the frame, and no byte of it is ever
-  taken as a header. The controller must therefore wait one full
+  whole, even if the reset ends within the frame, and so is every frame that
+  follows it with no idle cycle. No byte of these frames is ever taken as a
+  header. The controller must therefore wait one full
   ``ring_clk`` cycle after raising ``ring_rst_n``. A register access that was in progress in the core
   completes or is dropped, and its response is never sent.
 
@@ -617,14 +620,16 @@ frame with a gap therefore leaves only broken frames on ``ring_out``.
      - 0
    * - 4 to 7
      - Write data, bits 7:0 first
-     - Read data (for a write, the data written), bits 7:0 first
+     - Read data (for a write, the request's data bytes), bits 7:0 first
 
 A request with hop count 0 is taken by this node, and every other request is
 passed on with its hop count one lower. Responses are passed on unchanged.
 The node answers every request that it takes with a response frame in its
-place, sent as soon as the register access is done. The controller keeps one
-frame on the ring at a time. A frame that arrives while the node is still
-answering is dropped and sets ``ERROR.RING_OVERRUN``.
+place, sent as soon as the register access is done. The controller sends its
+next frame only once the response to its request has come back. A frame whose
+first byte arrives after the last byte of a request that the node takes, and
+before the cycle in which the last byte of the node's response is on
+``ring_out_data``, is dropped and sets ``ERROR.RING_OVERRUN``.
 
 While the core is in reset, a request is answered at once with status 1 and
 has no effect. A core reset during an access also answers it with status 1.
