@@ -115,18 +115,23 @@ module pectolite_sde_tb;
 
   // Sample fill_tready and the resets just before each rising edge, so that the driver sees what the edge takes
 
+  // A core reset reaches fill_tready at the first or second edge that sees
+  // it, so the pin must be 0 from the third such edge on.
   initial begin : fill_generator
     real edge_time;
+    int  core_reset_edges;
     bus.fill_clk = 1'b0;
     bus.fill_ready_at_edge = 1'b0;
     bus.fill_reset_at_edge = 1'b1;
+    core_reset_edges = 0;
     edge_time = 0.263;
     forever begin
       edge_time += FILL_PERIOD / 2.0;
       #(edge_time - $realtime);
       if (!bus.fill_clk) begin
+        core_reset_edges = bus.core_rst_n ? 0 : core_reset_edges + 1;
         bus.fill_ready_at_edge = (bus.fill_tready === 1'b1);
-        bus.fill_reset_at_edge = !bus.fill_rst_n || !bus.core_rst_n;
+        bus.fill_reset_at_edge = !bus.fill_rst_n || core_reset_edges >= 3;
       end
       bus.fill_clk = ~bus.fill_clk;
     end
