@@ -217,7 +217,6 @@ module sde_dispatch
   logic exp_retry;
   logic mask_retry;
   logic any_retry;
-  logic prefer_stim;
 
   assign stim_pending = stim_inflight || stim_replay;
   assign exp_pending = exp_inflight || exp_replay;
@@ -233,19 +232,13 @@ module sde_dispatch
   assign stim_retry = stim_replay && stim_space && !exp_retry && !mask_retry;
   assign any_retry = exp_retry || mask_retry || stim_retry;
 
-  // Retries first, then the cursors in turn
-  assign stim_grant = !any_retry && stim_wants && (prefer_stim || !resp_wants);
-  assign resp_grant = !any_retry && resp_wants && (!prefer_stim || !stim_wants);
-
-  always_ff @(posedge clk) begin
-    if (restart) begin
-      prefer_stim <= 1'b1;
-    end else if (stim_grant) begin
-      prefer_stim <= 1'b0;
-    end else if (resp_grant) begin
-      prefer_stim <= 1'b1;
-    end
-  end
+  // Retries first, then the response cursor. The response cursor holds the
+  // retire pointer at full rate, and each read it loses costs its staging
+  // register a cycle of writes that the fill and the stimulus cursor wait
+  // for. It takes at most two reads in four cycles, so the stimulus cursor
+  // still gets the one in four that it needs.
+  assign stim_grant = !any_retry && stim_wants && !resp_wants;
+  assign resp_grant = !any_retry && resp_wants;
 
   // Read port
   logic stim_issue;
