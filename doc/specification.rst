@@ -187,7 +187,12 @@ macros. A tag store beside it holds each entry's type and its ``fill_tlast``.
 The dispatcher in the core domain reads the FIFO with two cursors, one for
 stimulus and schedule entries and one for expected and mask entries, and each
 cursor steps over the other's entries. An entry is retired when both cursors
-are past it, and the retire pointer is what the fill side sees.
+are past it, and the retire pointer is what the fill side sees. The cursors
+share the FIFO's read port, and the expected and mask cursor is served first.
+At full rate it holds the retire pointer, so each read that it loses leaves
+its staging register a cycle without a write and holds back the fill and then
+the stimulus cursor. It asks for at most two reads in four cycles, which
+leaves the stimulus cursor the one in four that it needs.
 
 A pattern macro writes 64 bits per cycle, which is the rate of one type at
 full density. The dispatcher therefore keeps a 256-bit staging register for
