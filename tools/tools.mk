@@ -13,7 +13,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	  || { tail -20 $(BUILD)/synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-042" $(BUILD)/synth.log || true
 
-# The layout's base netlist, with the release 1.1 macro wrappers
+# The layout's base netlist, with the macro wrappers of rtl/base, pinned by its hash
 $(BUILD)/synth_base.v: $(BUILD)/synth_base.stamp
 	@echo "Synthesizing the base netlist of $(DESIGN)"
 	SYNTH_FILES="$(BASE_RTL_FILES)" SYNTH_SDC=$(SDC) SYNTH_OUT=$@ SYNTH_REPORTS=$(BUILD)/synth_base \
@@ -21,7 +21,7 @@ $(BUILD)/synth_base.v: $(BUILD)/synth_base.stamp
 	  || { tail -20 $(BUILD)/synth_base.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-042" $(BUILD)/synth_base.log || true
 	@test "$$(sha256sum < $@ | cut -d' ' -f1)" = "$$(cut -d' ' -f1 rtl/base/netlist.sha256)" \
-	  || { echo "The base netlist differs from release 1.1's (rtl/base/netlist.sha256)"; rm -f $@; exit 1; }
+	  || { echo "The base netlist differs from the pinned one (rtl/base/netlist.sha256)"; rm -f $@; exit 1; }
 
 # The flow of OpenROAD-flow-scripts, run by laypnr, one stage a call
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
