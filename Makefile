@@ -21,10 +21,10 @@ export FLOW_HOME
 
 RTL_FILES ?= rtl/sde_pkg.sv $(filter-out rtl/sde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# The layout's base netlist: the RTL with the release 1.1 macro wrappers of
-# rtl/base, which have no clock gates. The layout keeps release 1.1's
-# placement and clock tree, and the gate stage adds the macro clock gates
-# of the RTL by ECO after routing (specification, section Power).
+# The layout's base netlist: the RTL with the macro wrappers of rtl/base,
+# which have no clock gates. The tree is built for the ungated macro clock
+# pins, and the gate stage adds the macro clock gates of the RTL by ECO
+# after routing (specification, section Power).
 BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
 
 # The gate stage's cell for each macro clock gate: the strongest clock gate,
