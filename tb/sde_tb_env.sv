@@ -2110,6 +2110,37 @@ package sde_tb_env_pkg;
       end
       note("3 sets of one slot, expected and mask words padded to 64 beats");
       short_stream_end("padded sets");
+
+      // Sets with a remainder whose last slot starts inside a word and ends past it, sent back to back
+      remainder_run('{64, 24, 56}, 2, 24, ORDER_INTERLEAVE, 0, "slots of 64, 24 and 56 bits twice");
+      remainder_run('{64, 24, 56}, 2, 24, ORDER_INTERLEAVE, 30, "the same with every fourth set held back");
+      remainder_run('{64, 24, 56}, 2, 24, ORDER_BLOCKS, 30, "the same with the stimulus beats first");
+      remainder_run('{24, 56, 64, 24, 56}, 1, 24, ORDER_INTERLEAVE, 30, "slots of 24, 56, 64, 24 and 56 bits");
+      remainder_run('{64, 64, 64, 64, 64, 40, 40}, 1, 24, ORDER_RANDOM, 0, "five full slots, then 40 and 40 bits");
+    endtask
+
+    // Run sets of slots 0 up with the given advances
+    task remainder_run(input int advances [$], input int loops, input int sets, input int order, input int pause, input string label);
+      int last;
+      last = advances.size() - 1;
+      for (int slot = 0; slot <= last; slot++) stimulus_table[slot].advance = 7'(advances[slot]);
+      load_tables(0, last);
+      configure(0, last, loops, sets, ALL_LANES, 256);
+      plan_sets(sets);
+      for (int s = 0; s < SITES; s++) predict_lane(s);
+      start_run();
+
+      // Hold every fourth set back by the pause, in fill cycles, so that the engine runs out of stimulus and
+      // then catches up on sets whose words are already in the FIFO. Most closing slots that take two words
+      // while a further word arrives were seen in such a catch-up, not in a steady stream.
+      for (int n = 0; n < sets; n++) begin
+        int first_beat;
+        first_beat = fill_queue.size();
+        queue_set(n, order);
+        if (n % 4 == 3) fill_queue[first_beat].gap += pause;
+      end
+      note($sformatf("%0d sets of %0d stimulus words, %s", sets, stimulus_per_set, label));
+      short_stream_end(label);
     endtask
 
     // End a run whose fill may stall, then clear the engine with a fill and a core reset for the next case
