@@ -62,9 +62,10 @@ the RTL freeze (Clock mux join review).
      - serious
      - A four-phase level handshake that idles at 0, with both ends reset by
        either reset through a reset synchronizer. Ring requests during a core
-       reset are answered with an error, ``fill_tready`` is gated by the
-       asynchronously asserted synchronizer outputs, and the FIFO pointers
-       are cleared only through a flush handshake.
+       reset are answered with an error, ``fill_tready`` falls at once in a
+       fill reset and at a ``fill_clk`` edge in a core reset, through the
+       ready register, and the FIFO pointers are cleared only through a
+       flush handshake.
      - ``+test=reset_core``, ``+test=reset_fill_ring`` and
        ``+test=reset_all``, each reset alone in every cycle of a ring transfer
        and of a fill beat, at the minimum length, with an access in the first
@@ -311,9 +312,11 @@ mux with the kit cell models.
        397 ps after ``pll_a_clk`` at SS, while the documents said it came
        from the clock root.
      - minor
-     - The specification and the integration notes now say so and give the
-       delay from each PLL pin.
-     - The integration figures read from the routed layout
+     - After the tree is built the driver is fed from the mux output, ahead
+       of the tree, so the chip's serializer tree can reach the mean arrival
+       at the registers. The integration notes give the lead at each corner.
+     - ``make clock-check``, row ``forward_lead``, and its case in ``make
+       clock-check-case``
 
 Scripted trunk review
 ---------------------

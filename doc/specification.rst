@@ -444,6 +444,14 @@ about 5% less and is given as information only (Clock tree). The budget is 60 ps
 southwest corner, 150 ps for the H-tree, 80 ps for the leaf clusters and 30 ps
 of margin, so 60 + 60 + 150 + 80 + 30 = 380 ps.
 
+The forwarded clock on ``core_clk_out`` must lead the mean arrival at the
+``core_clk`` clock pins by at least half of that mean arrival, in both rate
+modes and at every corner, judged on the rising edge at the output of its
+driver with the mode's derates (``make clock-check``). The chip's tree from
+``core_clk_out`` to the serializers then has at least half the block's own
+insertion to spend before the serializer clock reaches the site port
+reference.
+
 Mux and clock buffer cells are SLVT. They count towards the specification's
 SLVT limit of 35% of cells, and LVT is unrestricted.
 
@@ -656,20 +664,24 @@ feeds only tree buffers) is routed at double spacing and the least width.
 Double width was dropped, because the router wrote the wide wires as tapers
 of the least width (Routing, hold repair on the routed layout and hand-off).
 
-``core_clk_out`` is driven from a leaf net of the register tree, not from the
-clock root, so its edge leaves the block at about the registers' insertion
-delay. Pectolite-SDE integration notes give the delay from each PLL pin.
+``core_clk_out`` is driven from the mux output, ahead of the register tree.
+The tree builder takes the driver's input for one more sink and hangs it on
+a leaf net, so once the tree stands the driver is moved onto the mux output
+net. Its edge then leaves the block well before the mean arrival at the
+registers, and the chip balances the serializer clock to that mean through
+a tree of its own (Pectolite-SDE integration notes, section Forwarded core
+clock).
 
-The tree as built meets skew and misses insertion at SS by 7.2 ps in F-high
-and 7.8 ps in F-low, and the low pulse at every corner (``make clock-check``
-on the layout of release 1.1, commit ``2a4799b``, F-high; release 1.2's
-layout, which release 1.3 keeps, gives the same figures but the skew, 23.9,
-20.9 and 22.6 ps). The figures carry the mode's derates, as judged. Without
-them, as ``make clock-check-basis`` measured on release 1.2's layout,
-insertion is 368.8, 279.5 and 234.3 ps in F-high and 369.4, 280.2 and 235.2
-ps in F-low at SS, TT and FF, within the 380 ps limit, and the narrowest low
-pulse in F-high is 348.1, 346.1 and 345.7 ps. These are information only,
-because the limit is judged with the derates:
+The tree as built meets skew and misses insertion at SS by 24.9 ps in
+F-high and 23.8 ps in F-low, and the low pulse at every corner (``make
+clock-check`` on the layout of release 1.4, commit ``dffb6a7``, F-high).
+Its latest pin is the gated clock pin of ``u_mask0``, and the registers
+behind the response control's clock gate follow at 396.4 ps. The figures
+carry the mode's derates, as judged. Without them, as ``make
+clock-check-basis`` measured on the same layout, insertion is 385.7, 288.5
+and 237.1 ps in F-high and 384.6, 287.9 and 236.9 ps in F-low at SS, TT
+and FF, and the narrowest low pulse in F-high is 348.7, 345.6 and 344.6 ps.
+These are information only, because the limit is judged with the derates:
 
 .. list-table::
    :header-rows: 1
@@ -680,26 +692,31 @@ because the limit is judged with the derates:
      - FF
      - Target
    * - Skew over all ``core_clk`` clock pins
-     - 24.3 ps
-     - 21.9 ps
-     - 23.1 ps
+     - 46.0 ps
+     - 37.1 ps
+     - 32.4 ps
      - 60 ps
    * - Insertion from ``pll_a_clk``, mux included: the latest late
        arrival, with the 5% late derate, as judged
-     - 387.2 ps
-     - 293.5 ps
-     - 246.0 ps
+     - 404.9 ps
+     - 302.9 ps
+     - 249.0 ps
      - 380 ps
    * - The same without derate, information only
-     - 368.8 ps
-     - 279.5 ps
-     - 234.3 ps
+     - 385.7 ps
+     - 288.5 ps
+     - 237.1 ps
      - none
    * - Narrowest high pulse
-     - 351.6 ps
-     - 358.4 ps
-     - 359.2 ps
+     - 351.3 ps
+     - 358.3 ps
+     - 358.7 ps
      - 350 ps
+   * - Lead of ``core_clk_out`` over the mean arrival
+     - 256.1 ps
+     - 193.5 ps
+     - 160.1 ps
+     - half the mean arrival
    * - Narrowest low pulse
      - Pectolite-SDE integration notes, section Clocks
      -
@@ -1157,12 +1174,20 @@ Outcome
 ~~~~~~~
 
 Release 1.2, built by ``make signoff`` from a clean checkout of commit
-``9fcb632``, draws 168.58 mW on the workload, 12.84 mW (7.1%) below release
+``9fcb632``, drew 168.58 mW on the workload, 12.84 mW (7.1%) below release
 1.1 and within the 168.7 mW goal. The Liberty power of the six gated
-macros (the FIFO macros with both ports) falls from 36.44 to 23.57 mW, the
-gates draw 0.06 mW and the 255 added hold buffers 0.05 mW. Timing, static
-drop, routing, the SLVT share and the clock figures are no worse than
-release 1.1's (Release sign-off runs, section Release 1.2).
+macros (the FIFO macros with both ports) fell from 36.44 to 23.57 mW, the
+gates drew 0.06 mW and the 255 added hold buffers 0.05 mW, and timing,
+static drop, routing, the SLVT share and the clock figures were no worse
+than release 1.1's (Release sign-off runs, section Release 1.2).
+
+Release 1.4 is laid out again from the mended RTL, with the same six gates
+added by the same ECO stage, and draws 168.22 mW. Its new tree no longer
+leaves room for the gate on ``u_mask0``: that pin arrives at 404.9 ps at
+SS, the latest of the tree, so the clock figures of release 1.1 are not
+kept on this layout (run record Seven design faults of release 1.3, section
+Clock figures of the new layout, and the open
+clock items in the README).
 
 Estimates
 ---------
