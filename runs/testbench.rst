@@ -120,6 +120,15 @@ The failing lines, one of each kind:
    MISMATCH [43825.444 ns] fill_tready changed to 0 0.684 ns after a rising fill_clk edge (core_rst_n 0)
    MISMATCH [33960.419 ns] status 1 response carries 00000001, the request's data was 26e3541d (core reset 115.0 ns after the first byte)
 
+``+test=schedule`` also sends five patterns of sets whose last slot starts
+inside a word and ends past it, back to back and with every fourth set held
+back by 30 fill cycles, so that the window drops two words in a cycle in
+which the prefetch pushes one and the next set's words are queued. The
+mutant that writes the pushed word into every entry in that cycle (survivor
+99 of the sign-off command's draw) fails 149 times there; the fifth
+pattern (five slots of 64 bits, then 40 and 40) never reached that cycle
+with seed 1 and checks the stream rule only.
+
 In Verilator, as sign-off runs it, the twelve runs took 19.0 s of
 simulation before these cases and 22.5 s after, against a limit of 40 s.
 The lane errors run stops at the FIFO assertion there, so about 5 us of
@@ -150,17 +159,17 @@ Weaknesses
        can reach the second branch. ``+test=reset_fill_ring`` checks the
        overflow with ``ERROR.EXP_WAIT`` instead, where every lane fills.
 
-   * - ``+test=reset_core``, existing check "fill_tready is 1 at a
-       fill_clk edge during a reset"
-     - The check counts a core reset from the edge at which ``core_rst_n``
-       is first sampled low. A ``fill_tready`` that changes only at
-       ``fill_clk`` edges is still 1 at that edge, so the check will fire
-       on a mended RTL at the first edge after each core reset, in every
-       run that applies one.
-     - The rule that data ports change only on their own clock's edges
-       and the rule that ``fill_tready`` is 0 while a reset is asserted
-       meet at that edge, and Clocks and resets does not say which wins.
-       The check is kept as it is.
+   * - ``+test=reset_core``, check "fill_tready is 1 at a fill_clk edge
+       during a reset"
+     - The interface lets a core reset reach ``fill_tready`` at the first or
+       second edge after ``core_rst_n`` falls, so the check requires 0 only
+       from the third edge with ``core_rst_n`` low, and at every edge with
+       ``fill_rst_n`` low.
+     - Counted from the first edge, it fired after every core reset on the
+       mended fill side (45, 2 and 47 times in ``reset_core``,
+       ``reset_fill_ring`` and ``ring``). It fails 60 times in
+       ``reset_core`` on a fill side whose ``fill_tready`` stays 1 through
+       a core reset.
    * - ``+test=reset_core``, reset at the last or first beat of a set
      - Both data cases pass on the release 1.3 RTL. Only the edge monitor
        fails there.
