@@ -52,6 +52,52 @@ Results
 The mutants are drawn from the RTL alone, so the same mutants were drawn in
 both runs.
 
+Release 1.4
+-----------
+
+The mended RTL of release 1.4 changes the text of the lane, window,
+dispatcher, fill write and ring node statements, so the sign-off command
+draws a partly new set of mutants. On the release run of ``dffb6a7``
+(``make signoff`` from a clean checkout) the testbench catches 28 of 30
+mutants over all modules and 18 of 20 in control logic, with one more proved
+equivalent, and covers 99.81% of lines (1076 of 1078) and 99.77% of
+branches (425 of 426). The four survivors are the earlier ones under their
+new numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant in release 1.4
+     - Change
+     - Earlier number
+   * - 7
+     - ``sde_lane.sv:132``, lane 1 clears ``owed`` only at a run start
+     - 7
+   * - 13
+     - ``sde_ram_256x64.sv:31``, write pin of ``u_stim1`` held at 1
+     - 14
+   * - 90
+     - ``sde_fail_log_ctrl.sv:73``, lane 2 copies the read entry in every
+       cycle
+     - 90
+   * - 100
+     - ``sde_fail_log_ctrl.sv:59``, lane 3 reads its log in every cycle
+       without a write
+     - 98
+
+A run of the same draw on the testbench before the remainder-set cases of
+``+test=schedule`` left a fifth survivor, 99, at ``sde_window.sv:94``
+(``count == 3'(i + 2)`` held at 1), which writes the pushed word into every
+window entry when a set's last slot drops two words in the cycle of a push.
+Those cases now catch it, 149 times in ``+test=schedule``. The arguments
+below for 7, 14, 90 and 98 hold for the mended RTL as well: under the
+per-set stimulus rule the prefetch also reads the address after a set's
+last word for a set with a remainder, but it replaces that read's data with
+0, and the fill writes a half again before a later set reads it, so a
+word lost by mutant 13 is still never sent. ``make retry-proof`` passes
+on the release 1.4 RTL (prove and cover), so the branch that coverage
+misses is still out of reach (Stimulus retry).
+
 Survivors
 ---------
 
@@ -172,7 +218,7 @@ needs the stage drained. The stage therefore loads the first beat of a set
 while the half is not free and stays at word 0 until it is, and once it has
 taken a word the half stays free until the set closes. A read issued at word
 2 or 3 always finds the stage able to take it, and ``stim_replay`` never
-rises, so the branch at ``sde_dispatch.sv:267`` is the one that coverage
+rises, so the branch at ``sde_dispatch.sv:260`` (267 before release 1.4) is the one that coverage
 still lists.
 
 ``tests/formal/dispatch_retry.sby`` proves this by k-induction on the
