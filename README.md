@@ -9,142 +9,123 @@ responses against expected data and a mask, logging failures per site. It is
 one flat block on ASAP7 with five site lanes and 19 SRAM macros, closed at
 1.41 GHz in three modes (func_high, func_low and scan_shift) on one layout.
 
-<img src="runs/final.png" alt="Layout of release 1.3, which is release 1.2's" width="360">
+<img src="runs/final.png" alt="Layout of release 1.4" width="360">
 
-## Release 1.3 and status
+## Release 1.4 and status
 
-Release 1.3 is commit `02753ed`, built by `make signoff` from a clean checkout
-beside the project's lock folder. It keeps release 1.2's layout: its final
-DEF is byte for byte the one that release 1.2's flow builds, so every
-layout figure is release 1.2's.
-It corrects what the hand-off says about the clocks
-([runs/clock_latency.rst](runs/clock_latency.rst)):
+Release 1.4 is commit `dffb6a7`, built by `make signoff` from a clean
+checkout beside the project's lock folder. It mends seven faults that legal
+input could reach in release 1.3, and lays the block out again from the
+mended RTL ([runs/design_faults.rst](runs/design_faults.rst)):
 
-- The insertion figure's basis is stated: `make clock-check` judges the
-  latest late arrival with the mode's 5% late derate on cells and nets,
-  387.2 ps at SS in F-high, as before. Without derate, as information, it is
-  368.8 ps (`make clock-check-basis`).
-- The integration notes give the block's clock latency from every clock pin
-  to its registers and macro clock pins, earliest, mean and latest, at SS,
-  TT and FF, with and without derates (`make clock-latency`), and say that a
-  chip's tree balances against the mean without derate.
-- The scan_shift hand-off constraints count the scan port budgets from the
-  core registers, as sign-off does: the sessions that write and check the
-  views read the kit's SEQ Liberty with the held-open clock gate mended
-  (`scripts/timer_liberty.tcl`), where the kit's own passed no rising edge
-  through a clock gate whose enable is held at 1 (Pectolite-SDE design
-  review, finding S7). `make check-views` passes on every mode and corner,
-  and fails on constraints written against the old reference (`make
-  check-views-reference-case`).
-- The scripted clock trunk, which the release never built, left the flow
-  (commit `9fcb632` holds it).
+- A lane that goes late while others are at the 29-word limit is now
+  disabled in the cycle of the arrival that the late rule names, so the
+  healthy lanes no longer overwrite their alignment FIFOs.
+- Each pattern set's stimulus is its own bit stream, with the bits past its
+  words read as 0, so a set whose advances do not add up to whole words no
+  longer stops the run (interface, Sequencer and stimulus).
+- A core reset reaches `fill_tready` only at a `fill_clk` edge, and the
+  block takes a beat from the same registered value that the pin shows.
+- The fill FIFO's read port goes first to the expected and mask cursor,
+  which restores the full payload rate in F-low at round trips up to 64.
+- The timeout counts owed words from their `site_tx_data` cycle to their
+  `site_rx_data` cycle, so a round trip of TIMEOUT - 1 no longer times out.
+- A status 1 ring response carries the request's data bytes.
+- `core_clk_out` is driven from the clock mux output, ahead of the register
+  tree, and leads the mean arrival at the registers by 256.1 ps at SS
+  (160.1 ps at FF), so the chip's serializer tree can reach the site port
+  reference (integration notes, Forwarded core clock).
 
-The sign-off command gives **SIGNOFF PASS** on it (28 passed), and
-`signoff run --release` gives SIGNOFF PASS as well
-([runs/release.rst](runs/release.rst)). The project's equivalence, reset,
-scan shift and mode switch simulations and the SLVT share pass. The design
-is nevertheless **not signed off**, because the project's clock check still
-misses the insertion delay at SS and the 350 ps low pulse of the core clock,
-with release 1.1's figures. Both stand in [signoff/pending](signoff/pending).
+Each fault has a test in the testbench, or a row of the clock check, that
+fails on release 1.3 and passes on release 1.4. The testbench still has
+twelve runs, so the tests are phases of existing runs.
 
-### Release 1.2
+The sign-off command gives **SIGNOFF PASS** on it, with setup slack +43.4 ps
+and hold slack +11.3 ps, and `signoff run --release` is recorded in
+[runs/release.rst](runs/release.rst). The project's equivalence, reset, scan
+shift and mode switch simulations and the SLVT share pass. The design is
+nevertheless **not signed off**, because the project's clock check misses
+the insertion delay at SS (404.9 ps against 380 ps) and the 350 ps low
+pulse of the core clock at every corner. The new layout's tree is later than
+release 1.3's (387.2 ps), and its latest pin is the gated clock pin of the
+first response mask buffer. Both items stand in
+[signoff/pending](signoff/pending).
 
-Release 1.2 (commit `9fcb632`) is release 1.1's layout with the four FIFO
-write clocks and the clocks of the first response expected and mask
-buffers gated by their own enables, which cuts the power on the testbench's
-workload from 181.42 to 168.58 mW (7.1%), within the power goal of 168.7 mW.
-What changed since release 1.1 (specification, section Power; the
-measurement and trials in [runs/power.rst](runs/power.rst)):
-
-- The sign-off power check was split by class, unit, macro and register
-  group (`scripts/power_breakdown.py`). The macros' Liberty models draw 87.4
-  mW of release 1.1's 181.4 mW, almost all on clock edges whatever their
-  enables.
-- Gating all 23 macro clock pins would save 60.5 mW, but every trial layout
-  that did so moved the clock figures past release 1.1's: a gate costs 11 to
-  19 ps at its macro pin, and a new placement or a rerouted tree net moves
-  the whole tree. Only the six pins that have room for a gate are gated,
-  and the other 47.6 mW wait for a tree with room at the macros.
-- The layout is built from a base netlist synthesized with the release 1.1
-  wrappers (`rtl/base/`), which is release 1.1's netlist byte for byte, and
-  a gate stage after routing adds the gates by ECO behind their macro pins'
-  leaf buffers (`flow/macro_gates.tcl`). The routed netlist is proved equal
-  to the RTL, and the RTL equal to release 1.1's apart from the six gated
-  pins (`make equivalence-release`).
-
-| Power at TT, workload (mW) | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Macros, Liberty | 87.42 | 74.55 |
-| Macros, assumed 2.5 mW each | 47.50 | 47.50 |
-| Registers | 26.37 | 26.38 |
-| Clock tree buffers | 9.97 | 9.91 |
-| Clock gates | 0.20 | 0.26 |
-| Hold buffers | 0.92 | 0.97 |
-| Other logic | 9.04 | 9.03 |
-| Total | 181.42 | 168.58 |
+Release 1.3 (`02753ed`) kept release 1.2's layout and corrected the
+hand-off clock figures and the scan_shift view constraints. Release 1.2
+(`9fcb632`) gated six macro clock pins by ECO on release 1.1's layout and
+cut the workload power from 181.42 to 168.58 mW. The records are in
+[runs/release.rst](runs/release.rst) and [runs/power.rst](runs/power.rst).
 
 ### What is closed and open
 
-Closed: the RTL at five lanes (frozen, changed only for the macro clock
-gates), the testbench with its twelve runs (locked), coverage and mutants
-(as in release 1.1), the constraints of all three modes read alike by the
-flow, the checks and sign-off, synthesis, scan with 16 chains, floorplan,
-power grid and static IR drop, clock tree skew, routing, timing in every mode
-and corner, DRC and LVS as the sign-off command judges them on ASAP7,
-equivalence of the routed netlist to the RTL, gate-level simulation, the scan
-shift through every chain, the four-state reset simulation, the mode switch
-on the routed netlist, the SLVT share, the power goal, the hand-off views
-with the scan_shift port reference of sign-off, and the clock latency table
-of the integration notes.
+Closed: the RTL at five lanes with the seven mends, the testbench with its
+twelve runs, coverage and mutants, the constraints of all three modes read
+alike by the flow, the checks and sign-off, synthesis, scan with 16 chains,
+floorplan, power grid and static IR drop, clock tree skew, routing, timing
+in every mode and corner, DRC and LVS as the sign-off command judges them on
+ASAP7, equivalence of the routed netlist to the RTL, gate-level simulation,
+the scan shift through every chain, the four-state reset simulation, the
+mode switch on the routed netlist, the SLVT share, the power goal, the
+forwarded clock's lead, the hand-off views, and the clock latency table of
+the integration notes.
 
-Open: core clock insertion at SS (387.2 ps against 380 ps as the late
-arrival with the 5% late derate, 368.8 ps without derate; 363.6 to 399.2 ps
+Open: core clock insertion at SS (404.9 ps against 380 ps as the late
+arrival with the 5% late derate, 385.7 ps without derate; 363.6 to 404.9 ps
 over the closure and release runs with the tree builder's tree, 414.8 to
-431.1 ps with the scripted trunk, about 397 ps counted for the second trunk)
-and the core clock low pulse (348.4, 346.0 and 345.2 ps at SS, TT and FF
-against 350 ps; [runs/clock_pulse.rst](runs/clock_pulse.rst)), after four
-attempts. The 17 ungated macro clock pins (47.6 mW on the workload) wait for
-a tree that leaves room for a gate's delay. Global route still ends one
-track over on one gcell edge, which the detailed router clears. One mutant
-survives that can change an output only in a case the interface leaves free
-([runs/mutants.rst](runs/mutants.rst)), and one testbench case can take only
-one branch ([runs/testbench.rst](runs/testbench.rst)). The hand-off views
-are resolved on the flow's parasitics and sign-off on its own extraction,
-so their reference registers differ by about 2.5 ps of mean arrival in
-every mode; with sign-off's parasitics the view session takes sign-off's
-pins. The Liberty models' clock tree path arcs lie about 30 ps below the
-latest core clock register, which was not traced; the integration notes say
-to balance against their latency table. The design is flat, so the check
-of flat timing across a hierarchy has nothing to judge.
+431.1 ps with the scripted trunk) and the core clock low pulse (349.0,
+345.5 and 344.1 ps at SS, TT and FF against 350 ps;
+[runs/clock_pulse.rst](runs/clock_pulse.rst)). The gate on the first
+response mask buffer's clock pin, which release 1.2 placed where release
+1.1's tree left room for it, now makes that pin the latest one, so the
+specification's rule that a gate must not make the clock figures worse is
+not met on this layout. The 17 ungated macro clock pins (47.6 mW on the
+workload in release 1.2) wait for a tree that leaves room for a gate's
+delay. Global route still ends one track over on one gcell edge, which the
+detailed router clears. Four mutants survive that cannot change an output,
+or only in a case that the interface leaves free
+([runs/mutants.rst](runs/mutants.rst)), and one testbench case can take
+only one branch ([runs/testbench.rst](runs/testbench.rst)). The response
+side of the payload figure is not measured in Verilator, whose lane queues
+mix their lanes ([runs/testbench.rst](runs/testbench.rst)). The hand-off
+views are resolved on the flow's parasitics and sign-off on its own
+extraction, so their reference registers differ slightly in every mode. The
+Liberty models' clock tree path arcs lie about 25 to 37 ps below the latest
+core clock pin, which was not traced; the integration notes say to balance
+against their latency table. `make equivalence-release` proves release
+1.2's claim against release 1.1's RTL and runs at `02753ed`; the mended
+RTL differs from release 1.1 by design. The design is flat, so the check of
+flat timing across a hierarchy has nothing to judge.
 
-All figures below come from the release run of commit `02753ed` on release
-1.2's layout, which gives release 1.2's figures, unless a row names another
-run. SRAM timing and power rest on the typical-only macro
-views, so those figures are estimates.
+All figures below come from the build of commit `dffb6a7`, whose final DEF
+the clean release run rebuilt byte for byte, unless a row names another
+run. SRAM timing and power rest on the typical-only macro views, so those
+figures are estimates.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, F-high | 709.2 ps | setup slack +56.4 ps (SS), hold +12.1 ps (FF) | sign-off |
-| Core clock, F-low | 1063.8 ps | setup slack +56.4 ps (SS), hold +12.1 ps (FF) | sign-off |
-| Scan shift | 10 ns | setup +230.9 ps (SS), hold +12.1 ps (FF) | sign-off |
-| Site port budgets | 284 / 425 ps out, 320 / 480 ps in | met; port register skew 6.1 ps at SS | sign-off slack, sdc and clocks |
+| Core clock, F-high | 709.2 ps | setup slack +43.4 ps (SS), hold +11.3 ps (FF) | sign-off |
+| Core clock, F-low | 1063.8 ps | setup slack +76.7 ps (SS), hold +11.3 ps (FF) | sign-off |
+| Scan shift | 10 ns | setup +235.8 ps (SS), hold +11.3 ps (FF) | sign-off |
+| Site port budgets | 284 / 425 ps out, 320 / 480 ps in | met; port register skew 13.5 ps at SS | sign-off slack, sdc and clocks |
 | Fill and ring budgets | 415 ps, 4 ns | met | sign-off slack and sdc |
-| Payload share per site | at least 937.5 words per 1000 cycles | 937.5 | testbench `+test=workload` |
+| Forwarded clock lead over the mean register arrival | at least half the mean arrival | 256.1 ps at SS (limit 172.2), 193.5 ps at TT, 160.1 ps at FF | `make clock-check` |
+| Payload share per site | at least 937.5 words per 1000 cycles | 937.5, and 937.5 in F-low at a round trip of 64 | testbench `+test=workload`, `+test=f_low` |
 | Slot to stimulus port | at most 12 cycles | 10 (assertion in the RTL) | every testbench run |
 | Response port to fail flag | at most 12 cycles after alignment | 6 (assertion in the RTL) | every testbench run |
 | Core clock pulses in a mode switch | at least 350 ps | 354.0 ps (zero-delay RTL and netlist) | `+test=mode_switch`, `make modeswitch-netlist` |
-| Core clock skew | at most 60 ps | 23.9 ps at SS, 20.9 ps at TT, 22.6 ps at FF | `make clock-check` |
-| Core clock insertion, mux included, judged as the latest late arrival with the mode's 5% late derate | at most 380 ps | **387.2 ps** at SS (387.8 ps in F-low), 293.5 ps at TT, 246.0 ps at FF; without derate, information only: 368.8 (369.4), 279.5 (280.2) and 234.3 (235.2) ps | `make clock-check`, `make clock-check-basis` |
-| Core clock pulse width at the pins | at least 350 ps | **348.4 ps** low at SS in F-high (**346.0** TT, **345.2** FF), high at least 351.6 ps, over 519 ps in F-low | `make clock-check` |
-| SLVT share | at most 35% of cells | 10.9% | `make slvt-share` |
-| Starting utilization | 60% | 60% at the outline, 61.8% placed | `make check` |
+| Core clock skew | at most 60 ps | 46.0 ps at SS, 37.1 ps at TT, 32.4 ps at FF | `make clock-check` |
+| Core clock insertion, mux included, judged as the latest late arrival with the mode's 5% late derate | at most 380 ps | **404.9 ps** at SS (403.8 ps in F-low), 302.9 ps at TT, 249.0 ps at FF; without derate, information only: 385.7 (384.6), 288.5 (287.9) and 237.1 (236.9) ps | `make clock-check`, `make clock-check-basis` |
+| Core clock pulse width at the pins | at least 350 ps | **349.0 ps** low at SS in F-high (**345.5** TT, **344.1** FF), high at least 351.3 ps, over 522 ps in F-low | `make clock-check` |
+| SLVT share | at most 35% of cells | 8.6% | `make slvt-share` |
+| Starting utilization | 60% | 60% at the outline, 61.9% placed | `make check` |
 | Outline | 1.2:1, keep-out 40 x 40 um at the southwest corner | die 266.436 x 222.750 um (59,349 um2, goal at most 59,350), keep-out empty | sign-off goals, `make check` |
 | Signal routing | M1 to M7 | top signal layer M7, 0 router violations; global route 1 track over | sign-off routing, flow log |
-| Static IR drop | at most 3% per rail | 1.64% VDD, 1.61% VSS at single feed points 43.2 um apart | sign-off ir |
-| Power | release 1.2 goal at most 168.7 mW, at least 5% below release 1.1 | 168.58 mW at TT under the workload (181.42 mW in release 1.1) | sign-off power and goals |
-| Size | about 85,000 cells planned | 72,189 cells at five lanes, buffers and ties aside; 6,676 hold buffers besides | sign-off size, `make hold-census` |
+| Static IR drop | at most 3% per rail | 1.63% VDD, 1.61% VSS at single feed points 43.2 um apart | sign-off ir |
+| Power | release 1.2 goal at most 168.7 mW, at least 5% below release 1.1 | 168.22 mW at TT under the workload (181.42 mW in release 1.1) | sign-off power and goals |
+| Size | about 85,000 cells planned | 72,971 cells at five lanes, buffers and ties aside; 5,879 hold buffers besides | sign-off size, `make hold-census` |
 
 ## Using the repository
 
