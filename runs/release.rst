@@ -1,6 +1,65 @@
 Release sign-off runs
 =====================
 
+Release 1.4
+-----------
+
+Release 1.4 is the layout that ``make signoff`` built from a clean checkout
+of commit ``dffb6a7``, cloned beside the project's lock folder, with
+``build/`` empty and the flow at eight threads, on the 15-core machine of
+2026-12-27. It is a new layout of the mended RTL (Seven design faults of
+release 1.3). Its base netlist has the SHA-256 that
+``rtl/base/netlist.sha256`` pins, and its final DEF (SHA-256
+``47c41724...3dba``) is byte for byte the one that the development build of
+the same commit made earlier that day, as are its nine plain SDC views. The
+target took 79 minutes. The later commits change documents,
+``signoff/pending``, the pin table, the layout picture (the same bytes as
+the release build's) and these records.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 144 s
+   PASS  bench        19 of 19 items passed, 318 s
+   PASS  coverage     3 of 3 items passed, 483 s
+   PASS  slack        66 of 66 items passed, 733 s
+   PASS  power        7 of 7 items passed, 1174 s
+   PASS  ir           2 of 2 items passed, 1603 s
+   PASS  gatesim      24 of 24 items passed, 1802 s
+   PASS  drc          3 of 3 items passed, 2537 s
+   PASS  clocks       27 of 27 items passed, 2592 s
+   PASS  mutants      2 of 2 items passed, 2673 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_site_payload_per_kcycle=937.5 synth_cells=73023 die_area_um2=59349 core_area_um2=57254 cell_area_um2=16637 wire_length_um=9.2161e+05 power_mw=168.22 period_ns=0.7092 setup_slack_ns=0.04342 hold_slack_ns=0.011349 timed_endpoints=1.9264e+05 exceptions=51 excepted_endpoints=922 max_delays_ns=0.7092
+   SIGNOFF PASS pectolite_sde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` wrote the new figures to ``runs/signoff.csv``. Sign-off's port
+registers stay within 13.5 ps of the mean core clock arrival at SS (limit
+35.5 ps), and its scan_shift mean is 353.0, 266.7 and 221.0 ps at SS, TT
+and FF.
+
+The project's checks (``make -k checks``): equivalence, reset-sim, scan-sim
+and modeswitch-netlist pass, the SLVT share is 8.6%, and the clock check
+meets the forwarded clock's lead everywhere (256.1, 193.5 and 160.1 ps at
+SS, TT and FF) and misses five targets, so the target ended with status 2:
+
+.. code-block:: text
+
+   func_high  slow    skew           46.0 ps  max  60.0  met
+   func_high  slow    insertion     404.9 ps  max 380.0  MISS  u_engine.u_resp_buffers.u_mask0.u_macro/clk
+   func_high  slow    low_pulse     349.0 ps  min 350.0  MISS  g_lane[3].u_lane.u_fifo.g_entry[21].entry_word[42]$_DFF_P_/CLK
+   func_high  slow    forward_lead    256.1 ps  min 172.2  met   u_core_clock_out.u_buf/Y, 50% of the mean arrival
+   func_low   slow    insertion     403.8 ps  max 380.0  MISS  u_engine.u_resp_buffers.u_mask0.u_macro/clk
+   func_high  typical low_pulse     345.5 ps  min 350.0  MISS  g_lane[4].u_lane.expected[2][33]$_DFF_P_/CLK
+   func_high  fast    low_pulse     344.1 ps  min 350.0  MISS  g_lane[4].u_lane.expected[2][1]$_DFF_P_/CLK
+
+On the development build of the same commit, whose final DEF is the same,
+``make check-views`` passed at every mode and corner in 44 minutes, ``make
+clock-check-case`` found its three bad inputs (the forwarded clock driver
+on a leaf net misses its lead by 196 ps), ``make retry-proof`` passed, and
+``make hold-census`` counted 5,879 hold buffers. ``make
+check-views-reference-case`` was not run for this release.
+
 Release 1.3
 -----------
 

@@ -480,3 +480,17 @@ to placement, and the design area with macros from the tree on.
      - 1 (flow log)
      - 0
      - `release.rst`, `clock_latency.rst`
+   * - Release 1.4: ``make signoff`` of ``dffb6a7`` from a clean checkout,
+       a new layout of the mended RTL with the forwarded clock fed from the
+       mux output (168.22 mW)
+     - 5
+     - final, GDS, views, sign-off, project checks, release run
+     - 72,971
+     - 16,637 logic cells
+     -
+     - +43.4 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 1 (flow log)
+     - 0
+     - `release.rst`, `design_faults.rst`
