@@ -57,8 +57,32 @@ On the development build of the same commit, whose final DEF is the same,
 ``make check-views`` passed at every mode and corner in 44 minutes, ``make
 clock-check-case`` found its three bad inputs (the forwarded clock driver
 on a leaf net misses its lead by 196 ps), ``make retry-proof`` passed, and
-``make hold-census`` counted 5,879 hold buffers. ``make
-check-views-reference-case`` was not run for this release.
+``make hold-census`` counted 5,879 hold buffers, and ``make
+check-views-reference-case`` failed the comparison on scan_shift
+constraints written with the kit's Liberty, as it must (setup outputs, hold
+worst, hold inputs and hold outputs apart by more than 0.1 ps).
+
+``signoff run --release -j 8`` on the release build, with its own output
+folder, gave SIGNOFF PASS in 53 minutes, its record check comparing the
+figures with the new ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  clocks       27 of 27 items passed, 3162 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_site_payload_per_kcycle=937.5 synth_cells=73023 die_area_um2=59349 core_area_um2=57254 cell_area_um2=16637 wire_length_um=9.2161e+05 power_mw=168.22 period_ns=0.7092 setup_slack_ns=0.04342 hold_slack_ns=0.011349 timed_endpoints=1.9264e+05 exceptions=51 excepted_endpoints=922 max_delays_ns=0.7092
+   SIGNOFF PASS pectolite_sde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars judge the sign-off command's own checks, so the project's
+two clock rows do not show there and still keep the design from being
+signed off.
+
+CI (``.ci/run``) on a clean clone of ``c1d1d20``, which adds only documents
+and records to ``dffb6a7``, with an empty ``HOME``, passed all six steps in
+22 minutes 21 seconds (install 5 s, function 390 s, flow 599 s, early 341 s,
+floorplan 5 s, proofs 1 s), within its 30-minute aim, while the release
+run above was going on.
 
 Release 1.3
 -----------

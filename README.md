@@ -41,8 +41,8 @@ fails on release 1.3 and passes on release 1.4. The testbench still has
 twelve runs, so the tests are phases of existing runs.
 
 The sign-off command gives **SIGNOFF PASS** on it, with setup slack +43.4 ps
-and hold slack +11.3 ps, and `signoff run --release` is recorded in
-[runs/release.rst](runs/release.rst). The project's equivalence, reset, scan
+and hold slack +11.3 ps, and `signoff run --release` gives SIGNOFF PASS as
+well ([runs/release.rst](runs/release.rst)). The project's equivalence, reset, scan
 shift and mode switch simulations and the SLVT share pass. The design is
 nevertheless **not signed off**, because the project's clock check misses
 the insertion delay at SS (404.9 ps against 380 ps) and the 350 ps low
@@ -145,12 +145,12 @@ CI (`.ci/run`) runs it, then the flow at full size through detailed routing
 with the equivalence proof of the routed netlist (`make ci-flow`), early
 sign-off on the placed design (`make ci-early`), the floorplan, scan and
 abstract checks with their failing cases (`make ci-floorplan`), and the
-dispatcher proof (`make retry-proof`). On a clean clone of `92e13e8` with
-an empty `HOME` it passed all six steps in 22 minutes 37 seconds on the
-15-core machine of release 1.3's run ([runs/release.rst](runs/release.rst),
-Release 1.3). Earlier it passed in about 20 minutes on one machine and in 39
-minutes, over its 30-minute aim, on a slower one at the same thread count
-(Repeat on a new machine).
+dispatcher proof (`make retry-proof`). On a clean clone of `c1d1d20` with
+an empty `HOME` it passed all six steps in 22 minutes 21 seconds on the
+15-core machine of release 1.4's run, beside that release run
+([runs/release.rst](runs/release.rst), Release 1.4). Earlier it passed in
+about 20 minutes on one machine and in 39 minutes, over its 30-minute aim,
+on a slower one at the same thread count (Repeat on a new machine).
 
 | Command | Result |
 |---|---|
