@@ -6,7 +6,7 @@ reach at the ports: six in the RTL and one in the clock structure. Each was
 mended at its cause, and each has a test in the project's testbench or a
 row in the project's clock check that fails on release 1.3 and passes on
 release 1.4. All of the RTL, constraint and flow changes went into one new
-layout (release 1.4, Release 1.4 in ``release.rst``).
+layout (release 1.4; Release sign-off runs, section Release 1.4).
 
 The testbench runs below come from the four-state simulator with seed 1 on
 the testbench of release 1.4, once with the RTL of release 1.3
@@ -92,7 +92,8 @@ new cases of ``+test=schedule`` send 40 sets of 100 bits, 5 sets of 60 bits,
 
 The last five patterns were added because the sign-off command's mutant
 check left a window mutant (a double pop that meets a push) alive; they
-fail 149 times with it (``runs/mutants.rst``).
+fail 149 times with it (Mutants, coverage and the response guards,
+section Release 1.4).
 
 Fill handshake at a core reset
 ------------------------------
