@@ -241,3 +241,11 @@ The release 1.3 RTL was run only in the four-state simulator for this
 table. The reset check of the fill driver and the new monitor watch the pin
 in zero-delay simulation, so a change within a few picoseconds of an edge in
 the routed netlist is not seen by them.
+
+The fill side's ready register takes the asynchronously asserted fill copy
+of the core reset straight into its input, so at the first ``fill_clk``
+edge after a core reset it can go metastable, with a whole fill period to
+settle before the pin and the in-set flag use it. No synchronizer stage was
+added. The read port order of the rate mend leaves one cycle less prefetch
+margin at short round trips (12 cycles in place of 13 in F-low), and the
+mask staging register still misses one write a set after each half release.
