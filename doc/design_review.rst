@@ -181,8 +181,9 @@ the RTL freeze (Clock mux join review).
      - Schedule writes were allowed as soon as the sequencer stopped, while
        responses to the last packets were still owed.
      - serious
-     - The engine is idle, and schedule beats are written, only when no run
-       is active and no enabled lane is owed a word.
+     - Schedule beats are written only while the engine is idle, which is
+       while ``STATUS.IDLE`` is 1 (Pectolite-SDE interface, section
+       Registers).
      - ``+test=schedule``
    * - C4. The engine hangs with no error when no site responds
      - The time-out counted only while another lane held a word. With no

@@ -243,10 +243,10 @@ stages of 32 switches) and a 64-bit valid mask, 423 bits of the 512 at one
 address. The spare bits carry the table select and slot index on fill. The
 fields are given in Pectolite-SDE interface, section Schedule slots.
 
-Schedule beats are written only while the engine is idle, which is when no
-run is active and no enabled lane is owed a word. A schedule beat that the
-dispatcher reaches at any other time is dropped and sets
-``ERROR.SCHED_DROP``.
+Schedule beats are written only while the engine is idle, which is while
+``STATUS.IDLE`` is 1 (Pectolite-SDE interface, section Registers). A
+schedule beat that the dispatcher reaches at any other time is dropped and
+sets ``ERROR.SCHED_DROP``.
 
 Set sizing and stimulus throttle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
