@@ -58,7 +58,7 @@ EQUIV_CLOCKS := pll_a_clk pll_b_clk fill_clk ring_clk scan_clk
 
 # Synthesize the RTL again with the stage records that guide the proof; the
 # same script and inputs give the same netlist as build/pectolite_sde/synth.v,
-# of which the routed netlist is the base netlist with the gates added
+# from which the layout is built
 $(EQUIV_IN)/stages.done: $(RTL_FILES) $(SDC) tools/synth.tcl
 	@mkdir -p $(EQUIV_IN)/synth
 	@echo "Synthesizing with stage records"
@@ -246,7 +246,7 @@ modeswitch-netlist: $(CHECK_WORK)/netlist.v $(CHECK_WORK)/cells.v
 # rate modes. The figures that count come from the routed layout and its
 # extracted parasitics, one file a corner.
 CLOCK_WORK := $(CHECK_WORK)/clock
-CLOCK_TARGETS := SKEW_PS=60 INSERTION_PS=380 PULSE_PS=350 FORWARD_LEAD_PCT=50
+CLOCK_TARGETS := SKEW_PS=60 INSERTION_PS=380 PULSE_PS=350 FORWARD_LEAD_PCT=50 BAR=scripts/clock_bar.txt
 CLOCK_CORNERS := slow typical fast
 CLOCK_MODES := func_high func_low
 CLOCK_DEF ?= $(BUILD)/final.def
@@ -275,6 +275,8 @@ clock-check: $(if $(filter $(BUILD)/final.def,$(CLOCK_DEF)),spef)
 	@test -f $(CLOCK_DEF) || { echo "clock-check: FAIL, no routed layout at $(CLOCK_DEF)"; exit 1; }
 	$(call clock_run,$(realpath $(CLOCK_DEF)),$(CLOCK_WORK)/final.rpt,extracted)
 	@cat $(CLOCK_WORK)/final.rpt
+	@if grep -q "bar_.*MISS" $(CLOCK_WORK)/final.rpt; then echo "clock-check: a clock figure is worse than release 1.3's"; \
+	else echo "clock-check: no clock figure is worse than release 1.3's"; fi
 	@if grep -q MISS $(CLOCK_WORK)/final.rpt; then echo "clock-check: FAIL"; exit 1; else echo "clock-check: PASS"; fi
 
 # Development figures on the placed layout, from estimated wires
@@ -293,13 +295,16 @@ clock-check-cts: $(BUILD)/cts.rpt
 	@if grep -q MISS $(CLOCK_WORK)/cts.rpt; then echo "clock-check-cts: targets missed"; exit 1; fi
 
 # A heavily loaded leaf, and a register file's read clock behind a heavy load,
-# must each be reported as the latest pin and as a miss, and the forwarded
-# clock driver moved onto a leaf net must miss its lead.
+# must each be reported as the latest pin and as a miss, the forwarded clock
+# driver moved onto a leaf net must miss its lead, and a macro clock gate
+# hung on a leaf after the tree must break release 1.3's bar.
 # The leaf exists only once the tree is built, so the case reads the routed
-# layout, or any other DEF with a tree given as CLOCK_CASE_DEF.
+# layout, or any other DEF with a tree given as CLOCK_CASE_DEF. The gate case
+# reads the routed layout's parasitics, so that its pin is judged as the
+# clock check judges it.
 CLOCK_CASE_DEF ?= $(CLOCK_DEF)
 
-clock-check-case:
+clock-check-case: $(if $(filter $(BUILD)/final.def,$(CLOCK_CASE_DEF)),spef)
 	@test -f $(CLOCK_CASE_DEF) || { echo "clock-check-case: FAIL, no layout with a clock tree at $(CLOCK_CASE_DEF)"; exit 1; }
 	@mkdir -p $(CLOCK_WORK)
 	@for case in clock_late_leaf clock_late_read_clock; do \
@@ -323,6 +328,17 @@ clock-check-case:
 	@if grep -q "forward_lead .*MISS" $(CLOCK_WORK)/clock_forward_leaf.rpt; then \
 	  echo "clock-check-case: the forwarded clock driver on a leaf net misses its lead, as it must"; \
 	else echo "clock-check-case: FAIL, the forwarded clock driver on a leaf net passed"; exit 1; fi
+	@rm -f $(CLOCK_WORK)/clock_gate_after_leaf.rpt
+	@DEF=$(realpath $(CLOCK_CASE_DEF)) SPEF=$(if $(filter $(BUILD)/final.def,$(CLOCK_CASE_DEF)),$(call FINAL_SPEF,slow)) \
+	  CORNER=slow MODE=func_high MODE_SDC=sdc/func_high.sdc \
+	  REPORT=$(CLOCK_WORK)/clock_gate_after_leaf.rpt CASE=tests/cases/clock_gate_after_leaf.tcl $(CLOCK_TARGETS) \
+	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_check.tcl > $(CLOCK_WORK)/clock_gate_after_leaf.log 2>&1 \
+	  || { tail -20 $(CLOCK_WORK)/clock_gate_after_leaf.log; exit 1; }
+	@grep "^clock_check: " $(CLOCK_WORK)/clock_gate_after_leaf.log
+	@if grep -q "bar_insertion .*MISS" $(CLOCK_WORK)/clock_gate_after_leaf.rpt \
+	    && grep -q "latest clock pin is on the case's net" $(CLOCK_WORK)/clock_gate_after_leaf.log; then \
+	  echo "clock-check-case: a macro clock gate hung on a leaf after the tree breaks release 1.3's bar, as it must"; \
+	else echo "clock-check-case: FAIL, a macro clock gate hung on a leaf after the tree kept release 1.3's bar"; exit 1; fi
 
 # SLVT share of the standard cells in the latest layout
 SLVT_LIMIT_PCT := 35

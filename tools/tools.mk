@@ -13,16 +13,6 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	  || { tail -20 $(BUILD)/synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-042" $(BUILD)/synth.log || true
 
-# The layout's base netlist, with the macro wrappers of rtl/base, pinned by its hash
-$(BUILD)/synth_base.v: $(BUILD)/synth_base.stamp
-	@echo "Synthesizing the base netlist of $(DESIGN)"
-	SYNTH_FILES="$(BASE_RTL_FILES)" SYNTH_SDC=$(SDC) SYNTH_OUT=$@ SYNTH_REPORTS=$(BUILD)/synth_base \
-	  SITES=$(SITES) NUM_CORES=$(NUM_CORES) gatesyn tools/synth.tcl > $(BUILD)/synth_base.log 2>&1 \
-	  || { tail -20 $(BUILD)/synth_base.log; exit 1; }
-	@grep -E "FLOW-040|FLOW-042" $(BUILD)/synth_base.log || true
-	@test "$$(sha256sum < $@ | cut -d' ' -f1)" = "$$(cut -d' ' -f1 rtl/base/netlist.sha256)" \
-	  || { echo "The base netlist differs from the pinned one (rtl/base/netlist.sha256)"; rm -f $@; exit 1; }
-
 # The flow of OpenROAD-flow-scripts, run by laypnr, one stage a call
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_CORES) \
@@ -52,10 +42,10 @@ endef
 
 # Floorplan, power grid and placement
 $(BUILD)/placed.def: $(BUILD)/flow.stamp
-	rm -rf $(FLOW_WORK) $(BUILD)/cts.rpt $(BUILD)/grt.rpt $(BUILD)/route.rpt $(BUILD)/gates.rpt $(BUILD)/eco.rpt \
-	  $(BUILD)/final.def $(BUILD)/final.gds $(foreach stage,cts grt route gates eco final,$(BUILD)/$(stage).stamp)
+	rm -rf $(FLOW_WORK) $(BUILD)/cts.rpt $(BUILD)/grt.rpt $(BUILD)/route.rpt $(BUILD)/clock_eco.rpt $(BUILD)/eco.rpt \
+	  $(BUILD)/final.def $(BUILD)/final.gds $(foreach stage,cts grt route clock_eco eco final,$(BUILD)/$(stage).stamp)
 	mkdir -p $(FLOW_RESULTS)
-	cp $(BUILD)/synth_base.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(BUILD)/synth.v $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc place
 	ODB=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_RESULTS)/3_place.sdc REPORT=$(BUILD)/placed_timing.rpt \
@@ -85,19 +75,18 @@ $(BUILD)/route.rpt: $(BUILD)/route.stamp
 	$(call report_stage,5_route.odb,$@.new,route,extract)
 	mv $@.new $@
 
-# The macro clock gates of the RTL, added to the routed base layout by ECO
-$(BUILD)/gates.rpt: $(BUILD)/gates.stamp
-	python3 scripts/macro_gates.py $(BUILD)/synth.v > $(BUILD)/macro_gates.txt
-	ODB=$(FLOW_RESULTS)/5_3_fillcell.odb OUT_ODB=$(FLOW_RESULTS)/5_3_gates.odb GATES=$(BUILD)/macro_gates.txt \
-	  GATE_CELL=$(MACRO_GATE_CELL) $(LAYPNR) -threads $(FLOW_CORES) -exit flow/macro_gates.tcl \
-	  > $(BUILD)/gates.log 2>&1 || { tail -30 $(BUILD)/gates.log; exit 1; }
-	@grep -E "macro_gates: [0-9]+ gates|Number of violations" $(BUILD)/gates.log | tail -2
-	$(call report_stage,5_3_gates.odb,$@.new,gates,extract)
+# Clock tree cells resized by ECO on the routed layout
+$(BUILD)/clock_eco.rpt: $(BUILD)/clock_eco.stamp
+	ODB=$(FLOW_RESULTS)/5_3_fillcell.odb OUT_ODB=$(FLOW_RESULTS)/5_3_clock.odb SWAPS=flow/clock_eco.txt \
+	  $(LAYPNR) -threads $(FLOW_CORES) -exit flow/clock_eco.tcl > $(BUILD)/clock_eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/clock_eco.log; exit 1; }
+	@grep -E "clock_eco: [0-9]+ cells|Number of violations" $(BUILD)/clock_eco.log | tail -2
+	$(call report_stage,5_3_clock.odb,$@.new,clock_eco,extract)
 	mv $@.new $@
 
 # Repair on the routed layout, from extracted wires
 $(BUILD)/eco.rpt: $(BUILD)/eco.stamp
-	$(call repair_modes,5_3_gates.odb,5_route.odb,extract)
+	$(call repair_modes,5_3_clock.odb,5_route.odb,extract)
 	$(call report_stage,5_route.odb,$@.new,eco,extract)
 	mv $@.new $@
 
