@@ -21,15 +21,6 @@ export FLOW_HOME
 
 RTL_FILES ?= rtl/sde_pkg.sv $(filter-out rtl/sde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# The layout's base netlist: the RTL with the macro wrappers of rtl/base,
-# which have no clock gates. The tree is built for the ungated macro clock
-# pins, and the gate stage adds the macro clock gates of the RTL by ECO
-# after routing (specification, section Power).
-BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
-
-# The gate stage's cell for each macro clock gate: the strongest clock gate,
-# which drives a macro clock pin with the least delay
-MACRO_GATE_CELL := ICGx8DC_ASAP7_75t_SL
 SDC ?= sdc/func_high.sdc
 SITES ?=
 
@@ -37,15 +28,15 @@ SITES ?=
 OUTLINE_UTILIZATION := 0.60
 KEEPOUT_SIZE := 40
 
-.PHONY: all synth place cts grt route eco final spef views check check-cases clean
+.PHONY: all synth place cts grt route clock-eco eco final spef views check check-cases clean
 all: final spef views check
 
-synth: $(BUILD)/synth.v $(BUILD)/synth_base.v
+synth: $(BUILD)/synth.v
 place: $(BUILD)/placed.def runs/placed.png
 cts: $(BUILD)/cts.rpt
 grt: $(BUILD)/grt.rpt
 route: $(BUILD)/route.rpt
-gates: $(BUILD)/gates.rpt
+clock-eco: $(BUILD)/clock_eco.rpt
 eco: $(BUILD)/eco.rpt
 final: $(BUILD)/final.def $(BUILD)/final.gds runs/final.png
 views: $(VIEWS)/stamp
@@ -61,20 +52,17 @@ endef
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_INPUTS),SITES=$(SITES))
 
-$(BUILD)/synth_base.stamp: FORCE
-	$(call stamp,$(BASE_RTL_FILES) rtl/base/netlist.sha256 $(SDC) $(SYNTH_INPUTS),SITES=$(SITES))
-
 # Scripts and settings of each stage
 CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts_post.tcl flow/repair_modes.tcl flow/report_timing.tcl \
   flow/libraries.tcl $(wildcard sdc/*.sdc)
 ROUTE_INPUTS := flow/route.mk flow/global_route_pre.tcl flow/repair_modes.tcl
 FINAL_INPUTS := flow/final_pre.tcl flow/write_def.tcl
-GATES_INPUTS := flow/macro_gates.tcl scripts/macro_gates.py
-PLACE_INPUTS := flow/config.mk $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS) $(GATES_INPUTS) \
+CLOCK_ECO_INPUTS := flow/clock_eco.tcl flow/clock_eco.txt
+PLACE_INPUTS := flow/config.mk $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS) $(CLOCK_ECO_INPUTS) flow/macro_gates.tcl \
   flow/write_views.tcl flow/resolve_sdc.tcl flow/check_flow.tcl,$(wildcard flow/*.tcl))
 
-$(BUILD)/flow.stamp: $(BUILD)/synth_base.v FORCE
-	$(call stamp,$(BUILD)/synth_base.v $(SDC) $(PLACE_INPUTS) $(FLOW_INPUTS),$(OUTLINE_UTILIZATION) $(KEEPOUT_SIZE) $(FLOW_CORES))
+$(BUILD)/flow.stamp: $(BUILD)/synth.v FORCE
+	$(call stamp,$(BUILD)/synth.v $(SDC) $(PLACE_INPUTS) $(FLOW_INPUTS),$(OUTLINE_UTILIZATION) $(KEEPOUT_SIZE) $(FLOW_CORES))
 
 $(BUILD)/cts.stamp: $(BUILD)/placed.def FORCE
 	$(call stamp,$(BUILD)/placed.def $(CTS_INPUTS) $(FLOW_INPUTS),)
@@ -85,11 +73,11 @@ $(BUILD)/grt.stamp: $(BUILD)/cts.rpt FORCE
 $(BUILD)/route.stamp: $(BUILD)/grt.rpt FORCE
 	$(call stamp,$(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_INPUTS),)
 
-$(BUILD)/gates.stamp: $(BUILD)/route.rpt $(BUILD)/synth.v FORCE
-	$(call stamp,$(FLOW_RESULTS)/5_3_fillcell.odb $(BUILD)/synth.v $(GATES_INPUTS),$(MACRO_GATE_CELL))
+$(BUILD)/clock_eco.stamp: $(BUILD)/route.rpt FORCE
+	$(call stamp,$(FLOW_RESULTS)/5_3_fillcell.odb $(CLOCK_ECO_INPUTS),)
 
-$(BUILD)/eco.stamp: $(BUILD)/gates.rpt FORCE
-	$(call stamp,$(FLOW_RESULTS)/5_3_gates.odb flow/repair_modes.tcl flow/clock.mk,)
+$(BUILD)/eco.stamp: $(BUILD)/clock_eco.rpt FORCE
+	$(call stamp,$(FLOW_RESULTS)/5_3_clock.odb flow/repair_modes.tcl flow/clock.mk,)
 
 $(BUILD)/final.stamp: $(BUILD)/eco.rpt FORCE
 	$(call stamp,$(FLOW_RESULTS)/5_route.odb $(FINAL_INPUTS),)

@@ -47,6 +47,62 @@ read_sdc $::env(MODE_SDC)
 set_wire_rc -clock -layer M5
 detailed_placement
 estimate_parasitics -placement
+
+# Repeat the tree's longest wires. A tree buffer whose input wire takes over
+# REPEAT_WIRE_PS at SS gets its edges so slowly that it delays the fall of
+# the clock 6 ps more than the rise at TT and FF, against 0 to 4 ps at the
+# other stages, and narrows the low pulse of every register below it. Such a
+# load gets a repeater of the driver's cell halfway along the wire, which
+# takes about as long as the half wire that it replaces.
+set repeat_wire_ps 20.0
+set repeated {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+    continue
+  }
+  set driver_arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+  if {![string is double -strict $driver_arrival] || abs($driver_arrival) > 1e6} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_tree_buffer [$iterm getInst]]} {
+      continue
+    }
+    set load_arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    if {![string is double -strict $load_arrival] || abs($load_arrival) > 1e6} {
+      continue
+    }
+    set wire [expr {$load_arrival - $driver_arrival}]
+    if {$wire > $repeat_wire_ps} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      lappend repeated [list $iterm [$driver getInst] $wire \
+        [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+    }
+  }
+}
+foreach entry $repeated {
+  lassign $entry iterm driver_inst wire x y
+  set cell [[$driver_inst getMaster] getName]
+  set repeater [insert_buffer -buffer_cell $cell -load_pins [get_pins [$iterm getName]] -location [list $x $y] \
+    -buffer_name clkrep -net_name clkrep_net]
+  if {[catch {get_full_name $repeater} repeater_name]} {
+    set repeater_name [$repeater getName]
+  }
+  set repeater_inst [$block findInst $repeater_name]
+  [[$repeater_inst getFirstOutput] getNet] setSigType CLOCK
+  puts [format "Clock tree: repeater %s (%s) at %.1f %.1f before %s, whose input wire took %.1f ps" \
+    [$repeater_inst getName] $cell $x $y [$iterm getName] $wire]
+}
+if {[llength $repeated] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Clock tree: [llength $repeated] repeaters on long tree wires"
 report_clock_skew -setup
 report_clock_skew -hold
 

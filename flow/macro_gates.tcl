@@ -1,8 +1,9 @@
 # Macro clock gates, added by ECO to the routed layout
 
-# The layout is built from the base netlist, whose macro wrappers have no
-# clock gate, so that its placement, clock tree and routes are release
-# 1.1's. This stage turns it into the netlist of the RTL: each gate that
+# Releases 1.2 to 1.4 ran this stage; the build no longer does, and the rule
+# that ran it is in tools/tools.mk at commit dffb6a7. There the layout was
+# built from the base netlist, whose macro wrappers have no clock gate, and
+# this stage turned it into the netlist of the RTL: each gate that
 # GATES lists (taken from the netlist synthesized from the RTL) is put
 # between the macro clock pin and the tree's leaf net that reached it, beside
 # the leaf buffer, so that no net of the tree above the leaf is touched. Its

@@ -1,9 +1,10 @@
 // Fill FIFO macro wrapper
 //
-// Release 1.1 form of this wrapper, without the write clock gate. The layout
-// is built from a base netlist synthesized with this form, so that its
-// placement and clock tree are release 1.1's, and the stage after routing
-// adds the gates of the wrapper in rtl/ by ECO (specification, section Power).
+// Release 1.1 form of this wrapper, without the write clock gate.
+// Releases 1.2 to 1.4 built their layout from a base netlist synthesized
+// with this form and added the gates of the wrapper in rtl/ by ECO after
+// routing (flow/macro_gates.tcl). The build no longer reads this file; the
+// rules that did are in tools/tools.mk at commit dffb6a7.
 module sde_regfile_64x64 (
     input  logic        write_clk,
     input  logic        write,
