@@ -1,4 +1,5 @@
-# Core clock skew, insertion delay and pulse widths
+# Core clock skew, insertion delay and pulse widths, judged against the
+# specification's targets and against the bar of release 1.3's figures (BAR)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
@@ -189,6 +190,43 @@ foreach {figure value limit kind pin} [list \
     [expr {$kind eq "max" ? "max" : "min"}] $limit [expr {$met ? "met" : "MISS"}] $pin]
   puts "clock_check: $line"
   puts $report $line
+}
+
+# Judge against the bar of release 1.3's figures, which no layout may make
+# worse: each row names the bar and the pin that sets the figure
+set bar_rows 0
+set file [open $::env(BAR)]
+foreach line [split [read $file] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+    error "clock_check: unreadable line in $::env(BAR): $line"
+  }
+  lassign $line bar_mode bar_corner figure limit
+  if {$bar_mode ne $mode || $bar_corner ne $corner} {
+    continue
+  }
+  switch $figure {
+    insertion { set value $insertion; set kind max; set pin [lindex $latest 1] }
+    high_pulse { set value [lindex $narrowest_high 0]; set kind min; set pin [lindex $narrowest_high 1] }
+    low_pulse { set value [lindex $narrowest_low 0]; set kind min; set pin [lindex $narrowest_low 1] }
+    default { error "clock_check: unknown figure $figure in $::env(BAR)" }
+  }
+  set met [expr {$kind eq "max" ? $value <= $limit : $value >= $limit}]
+  if {!$met} {
+    incr missed
+  }
+  set line [format "%-10s %-7s %-10s %8.1f ps  %s %5.1f  %-4s  %s, release 1.3's bar" $mode $corner bar_$figure $value \
+    $kind $limit [expr {$met ? "met" : "MISS"}] $pin]
+  puts "clock_check: $line"
+  puts $report $line
+  incr bar_rows
+}
+close $file
+if {$bar_rows != 3} {
+  error "clock_check: $::env(BAR) gives $bar_rows bars for $mode at $corner, not 3"
 }
 puts $report [format "%-10s %-7s parasitics: %s, %d clock pins, arrivals %s" $mode $corner $source [llength $sinks] $basis]
 close $report
