@@ -601,12 +601,11 @@ corrected before the RTL.
      - Run results move with any change, and ``u_exp0`` and ``u_mask0``
        have 3.9 to 4.9 ps of room.
      - medium
-     - The base netlist was seen to equal release 1.1's netlist byte for
-       byte, and the routed base layout's DEF to equal release 1.1's. The
-       base synthesis now stops unless its netlist has release 1.1's
-       SHA-256, so a base that is not release 1.1's never reaches the gate
-       stage. The clock check of each built layout covers the arrivals.
-     - The base netlist's hash check; the clock check
+     - The layout is built from the RTL's netlist, gates included, so the
+       tree builder balances each gate's delay on whatever placement comes
+       out. The clock check holds every built layout to release 1.3's
+       figures, gated pins included.
+     - The clock check's bar rows
    * - P6. The criteria leave out the high pulse
      - A gate at sharp input slew can pull a fall 3 ps early, against 1.6 ps
        of room above 350 ps at SS.
@@ -646,11 +645,10 @@ corrected before the RTL.
      - Room beside each leaf buffer, the cell and the enable polarity were
        not stated.
      - note
-     - The gate stage legalizes the gate and its tie cell next to the leaf
-       buffer, puts ``ICGx8DC`` in, and joins the enable to the net on the
-       macro's enable pin, which is active high like the gate's. The
-       netlist script checks that net before the stage runs, and the
-       equivalence proof of the routed netlist to the RTL covers it.
+     - The gates are the RTL's own instances, placed and clocked by the
+       flow like every other clock gate. Each enable is the macro's enable,
+       which is active high like the gate's, and the equivalence proof of
+       the routed netlist to the RTL covers it.
      - The equivalence proof
    * - P11. The saving depends on the workload
      - At full fill density the FIFO write ports are active in about 88% of

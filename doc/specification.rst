@@ -646,8 +646,9 @@ The tree builder takes the register tree from there with the SLVT buffers
 whose fall is closest to their rise in the SS tables (``BUFx6f``,
 ``BUFx12f`` and ``BUFx16f``, and ``BUFx12f`` at the root). It aims at a skew
 of 30 ps and a slew of 60 ps at SS, with clock wires estimated on M5. The 23
-macro clock pins stay on the tree while it is built, so the builder balances
-them against the registers. Each PLL leg's clock gate is then fed straight
+macro clock pins stay on the tree while it is built, six of them behind
+their clock gates, so the builder balances them and the gates' delay
+against the registers. Each PLL leg's clock gate is then fed straight
 from its port, because the root buffer that the builder puts on the port
 serves only the control flops. The same tree serves both rate modes, which
 differ only in the mux leg.
@@ -657,6 +658,14 @@ scan-only branches into the test clock muxes are balanced against the core
 tree. Without it, the clock mux's synchronizer flops took ``scan_clk`` about
 300 ps ahead of the core tree in scan shift, and every chain link from them
 into a core flop missed hold (Clock tree and hold repair).
+
+Two more steps even out the lag of the clock's fall behind its rise, which
+sets the pulse widths. After the tree, each tree wire that takes over 20 ps
+at SS gets a repeater halfway along it, because the slow edge at its end
+delays the fall about 6 ps more than the rise at TT and FF. On the routed
+layout, the clock ECO stage resizes the six tree cells that
+``flow/clock_eco.txt`` names, each sized by timing it on the routed layout
+in both rate modes at every corner (Release 1.5 clock tree run record).
 
 After the tree the constraints are read again, so that the port budgets count
 from the mean arrival at the port registers. The trunk (every clock net that
@@ -672,16 +681,16 @@ registers, and the chip balances the serializer clock to that mean through
 a tree of its own (Pectolite-SDE integration notes, section Forwarded core
 clock).
 
-The tree as built meets skew and misses insertion at SS by 24.9 ps in
-F-high and 23.8 ps in F-low, and the low pulse at every corner (``make
-clock-check`` on the layout of release 1.4, commit ``dffb6a7``, F-high).
-Its latest pin is the gated clock pin of ``u_mask0``, and the registers
-behind the response control's clock gate follow at 396.4 ps. The figures
-carry the mode's derates, as judged. Without them, as ``make
-clock-check-basis`` measured on the same layout, insertion is 385.7, 288.5
-and 237.1 ps in F-high and 384.6, 287.9 and 236.9 ps in F-low at SS, TT
-and FF, and the narrowest low pulse in F-high is 348.7, 345.6 and 344.6 ps.
-These are information only, because the limit is judged with the derates:
+The tree meets skew and misses insertion at SS by 2.0 ps in F-high and
+0.9 ps in F-low, and the low pulse at every corner (``make clock-check`` on
+the layout of release 1.5, commit ``ba95634``, F-high). Its latest pin is a
+register of lane 1's fail log control. Every figure meets release 1.3's, as section
+Where a gate fits requires. The figures carry the mode's derates, as
+judged. Without them, as ``make clock-check-basis`` measured on the same
+layout, insertion is 363.8, 277.6 and 232.8 ps in F-high and 362.8, 277.1 and
+232.8 ps in F-low at SS, TT and FF, and the narrowest low pulse in F-high is
+348.7, 346.7 and 345.7 ps. These are information only, because the limit is judged with the
+derates:
 
 .. list-table::
    :header-rows: 1
@@ -692,30 +701,30 @@ These are information only, because the limit is judged with the derates:
      - FF
      - Target
    * - Skew over all ``core_clk`` clock pins
-     - 46.0 ps
-     - 37.1 ps
-     - 32.4 ps
+     - 42.8 ps
+     - 36.0 ps
+     - 32.8 ps
      - 60 ps
    * - Insertion from ``pll_a_clk``, mux included: the latest late
        arrival, with the 5% late derate, as judged
-     - 404.9 ps
-     - 302.9 ps
-     - 249.0 ps
+     - 382.0 ps
+     - 291.5 ps
+     - 244.5 ps
      - 380 ps
    * - The same without derate, information only
-     - 385.7 ps
-     - 288.5 ps
-     - 237.1 ps
+     - 363.8 ps
+     - 277.6 ps
+     - 232.8 ps
      - none
    * - Narrowest high pulse
-     - 351.3 ps
-     - 358.3 ps
-     - 358.7 ps
+     - 352.1 ps
+     - 358.6 ps
+     - 359.3 ps
      - 350 ps
    * - Lead of ``core_clk_out`` over the mean arrival
-     - 256.1 ps
-     - 193.5 ps
-     - 160.1 ps
+     - 245.9 ps
+     - 187.7 ps
+     - 156.9 ps
      - half the mean arrival
    * - Narrowest low pulse
      - Pectolite-SDE integration notes, section Clocks
@@ -724,11 +733,12 @@ These are information only, because the limit is judged with the derates:
      - 350 ps
 
 Each buffer stage delays the fall by 0.2 to 1.4 ps more than the rise at
-light load and sharp edges, and less, or less than nothing, at heavy load
-at SS, so over 11 to 19 stages the fall lags the rise by about 5 ps more at
-TT and FF than at SS. The NOR3 and inverter join shifts every pin of a corner
-by the same 3 to 4 ps, which cannot bring both corners inside the 4.6 ps
-margin. The clock pulse run record gives the runs and the tables.
+light load and sharp edges, up to 6.5 ps more behind a long wire, and less,
+or less than nothing, at heavy load at SS, so over 12 to 16 stages the fall
+lags the rise by about 5 ps more at TT and FF than at SS. The NOR3 and
+inverter join shifts every pin of a corner by the same 3 to 4 ps, which
+cannot bring both corners inside the 4.6 ps margin. The clock pulse and
+Release 1.5 clock tree run records give the runs and the tables.
 
 Scripted trunk
 ~~~~~~~~~~~~~~
@@ -1062,33 +1072,26 @@ What changes at a gated macro's ports:
 Where a gate fits
 ~~~~~~~~~~~~~~~~~
 
-The clock figures of release 1.1 must not get worse: insertion at most
-387.8 ps at SS, skew at most 60 ps, low pulses no narrower than those given
-in Pectolite-SDE integration notes, section Clocks, and high pulses of at
-least 351.6, 358.4 and 359.2 ps at SS, TT and FF, at every register and
-macro clock pin. The tree builder's result moves with any change
-of placement: with the same settings, the closure and release runs came out
-at 363.6 to 399.2 ps of insertion at SS and 341.6 to 346.5 ps of low pulse
-at FF (Core clock pulse width run record). Trial layouts of all 23 gates
-(Power run record, section Trial layouts) gave:
+A macro clock gate must not make the clock figures worse than release
+1.3's, which the clock check holds as its bar (``scripts/clock_bar.txt``).
+At every register and macro clock pin, insertion must stay at most 387.2 ps
+in F-high and 387.8 ps in F-low at SS, 293.5 and 294.2 ps at TT and 246.0
+and 246.9 ps at FF, and skew at most 60 ps. The pulses must stay at least:
 
-- with the gates in the netlist from synthesis on, a new placement and tree,
-  393.5 ps and 407.9 ps of insertion at SS, and down to 341.3 ps of low
-  pulse at FF;
-- on release 1.1's placement and tree, each gate in its macro pin's leaf
-  buffer's place: every tree net that was routed again came out slower, and
-  a register reached 390.4 ps;
-- on release 1.1's placement, tree and routes, each gate behind its macro
-  pin's leaf buffer: no register moved, and every pulse and the skew stayed
-  as they were, but each core macro pin arrived 11.4 to 19.4 ps later, up
-  to 398.8 ps at SS.
+=========  ==============  ==============  =============  =============
+Corner     F-high high     F-high low      F-low high     F-low low
+=========  ==============  ==============  =============  =============
+SS         351.6 ps        348.4 ps        528.8 ps       526.0 ps
+TT         358.4 ps        346.0 ps        535.3 ps       523.7 ps
+FF         359.2 ps        345.2 ps        535.6 ps       523.3 ps
+=========  ==============  ==============  =============  =============
 
-The gate's own delay is therefore the cost. In release 1.1 the core macro
-clock pins arrive between 362.9 and 385.5 ps at SS, and only the first
-response expected and mask buffers (``u_exp0``, 362.9 ps, and ``u_mask0``,
-363.9 ps) arrive early enough to carry it within the 387.2 ps of the
-latest register. The FIFO write clocks are on the fill clock, whose tree
-the core clock figures do not count. Release 1.2 therefore gates:
+A gate that makes one of these figures worse is not added. Its own delay is
+the cost, and the tree builder's result moves with any change of placement:
+with the same settings, the closure and release runs came out at 363.6 to
+404.9 ps of insertion at SS (Core clock pulse width run record), and trial
+layouts of all 23 gates (Power run record, section Trial layouts) reached
+393.5 and 407.9 ps. The planned gates are:
 
 =================================  ==========  ===============  ==========
 Macros                             Clock pin   Gate enable      Saving mW
@@ -1099,42 +1102,16 @@ All                                                             12.89
 =================================  ==========  ===============  ==========
 
 The FIFO wrapper gates its write clock, and the pattern buffer wrapper has a
-``GATED`` parameter, set on ``u_exp0`` and ``u_mask0``. The other 17 macro
-clock pins (47.61 mW) wait for a tree that leaves room for a gate's delay
-at the macros.
+``GATED`` parameter, set on ``u_exp0`` and ``u_mask0``. The FIFO write clocks
+are on the fill clock, whose tree the core clock figures do not count. The
+other 17 macro clock pins (47.61 mW) wait for a tree that leaves room for a
+gate's delay at the macros.
 
-In trial 8, which is this plan's layout, ``u_exp0`` and ``u_mask0`` arrive
-at 381.6 and 383.0 ps at SS, 284.9 and 286.2 ps at TT and 233.3 and 234.6 ps
-at FF, within the latest register at each corner, and every other clock
-figure equals release 1.1's except the skew, which falls by 0.4 to 1.0 ps.
-The four FIFO write clocks arrive 19 to 20 ps later, which widens the
-spread of the fill clock's pins from 6.5 to 21.7 ps at SS and from 9.3 to
-17.5 ps at FF. No target applies to the fill clock's spread, and its
-timing is signed off with it.
-
-Layout by ECO
-~~~~~~~~~~~~~
-
-Release 1.2 keeps release 1.1's layout and adds the gates by ECO:
-
-1. The layout's base netlist is synthesized from the RTL with the release
-   1.1 form of the two wrappers (``rtl/base/``), which has no gate. It is
-   the netlist of release 1.1, byte for byte, and the flow builds release
-   1.1's placement, clock tree and routes from it. The synthesis step stops
-   unless the base netlist has release 1.1's SHA-256
-   (``rtl/base/netlist.sha256``).
-2. After routing, the gate stage (``flow/macro_gates.tcl``) adds each gate
-   that the netlist synthesized from the RTL has, under the same name
-   (``scripts/macro_gates.py`` lists them and checks their connections).
-   Each gate is put between the macro clock pin and the leaf net that
-   reached it, beside the pin's leaf buffer, so that no net of the tree is
-   routed again. It is the strongest clock gate of the library
-   (``ICGx8DC``), which drives the macro pin with the least delay. Its
-   enable joins the net on the macro's enable pin, and a tie cell beside it
-   ties its test enable low. Only the new cells are legalized and only the
-   changed nets are routed again.
-3. The routed repair then runs as in release 1.1, and the final netlist is
-   proved equal to the RTL.
+The gates are in the netlist from synthesis on, so the tree builder
+balances each gate's delay against the registers (section Clock tree). On
+the layout of release 1.5, ``u_exp0`` and ``u_mask0`` arrive at 372.6
+and 366.4 ps at SS, within the latest register's 382.0 ps, and every
+figure of the bar is met.
 
 Measured and not planned
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1181,13 +1158,9 @@ gates drew 0.06 mW and the 255 added hold buffers 0.05 mW, and timing,
 static drop, routing, the SLVT share and the clock figures were no worse
 than release 1.1's (Release sign-off runs, section Release 1.2).
 
-Release 1.4 is laid out again from the mended RTL, with the same six gates
-added by the same ECO stage, and draws 168.22 mW. Its new tree no longer
-leaves room for the gate on ``u_mask0``: that pin arrives at 404.9 ps at
-SS, the latest of the tree, so the clock figures of release 1.1 are not
-kept on this layout (run record Seven design faults of release 1.3, section
-Clock figures of the new layout, and the open
-clock items in the README).
+Release 1.5 lays release 1.4's RTL out with the gates in the netlist and
+draws 168.52 mW, within the goal (Release sign-off runs, section Release
+1.5).
 
 Estimates
 ---------

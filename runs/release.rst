@@ -1,6 +1,69 @@
 Release sign-off runs
 =====================
 
+Release 1.5
+-----------
+
+Release 1.5 is the layout that ``make signoff`` built from a clean checkout
+of commit ``ba95634``, cloned beside the project's lock folder, with
+``build/`` empty and the flow at eight threads, on the 15-core machine of
+2026-12-27. It lays release 1.4's RTL out again from the RTL's own netlist,
+with repeaters on two tree wires and six clock cells resized by ECO
+(Release 1.5 clock tree). Its final DEF (SHA-256 ``de514d6b...e477``) is
+byte for byte the one that the development build of the same inputs made
+earlier that day. The target took 83 minutes. The later commits change
+documents, ``signoff/pending``, the pin table, the layout pictures (the
+release build's own) and these records.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 400 s
+   PASS  slack        66 of 66 items passed, 652 s
+   PASS  coverage     3 of 3 items passed, 872 s
+   PASS  bench        19 of 19 items passed, 903 s
+   PASS  power        7 of 7 items passed, 1563 s
+   PASS  gatesim      24 of 24 items passed, 1939 s
+   PASS  ir           2 of 2 items passed, 1956 s
+   PASS  clocks       27 of 27 items passed, 2585 s
+   PASS  drc          3 of 3 items passed, 2637 s
+   PASS  mutants      2 of 2 items passed, 2803 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_site_payload_per_kcycle=937.5 synth_cells=73023 die_area_um2=59349 core_area_um2=57254 cell_area_um2=16653 wire_length_um=9.2891e+05 power_mw=168.52 period_ns=0.7092 setup_slack_ns=0.035491 hold_slack_ns=0.012246 timed_endpoints=1.9264e+05 exceptions=51 excepted_endpoints=922 max_delays_ns=0.7092
+   SIGNOFF PASS pectolite_sde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` wrote the new figures to ``runs/signoff.csv``. Sign-off's port
+registers stay within 15.7 ps of the mean core clock arrival at SS (limit
+35.5 ps), static drop is 1.75% on ``VDD`` and 1.61% on ``VSS``, and its
+scan_shift mean is 342.0, 260.3 and 217.2 ps at SS, TT and FF. The mutant
+draw is release 1.4's, with the same four survivors (7, 13, 90 and 100).
+
+The project's checks (``make -k checks``): equivalence, reset-sim, scan-sim
+and modeswitch-netlist pass, and the SLVT share is 8.2%. The clock check
+meets all 18 bars of release 1.3's figures and the forwarded clock's lead
+everywhere (245.9, 187.7 and 156.9 ps at SS, TT and FF), and misses four
+targets, so the target ended with status 2:
+
+.. code-block:: text
+
+   func_high  slow    insertion     382.0 ps  max 380.0  MISS  g_lane[1].u_lane.u_log_ctrl.ram_wdata[127]$_DFF_P_/CLK
+   func_high  slow    low_pulse     349.0 ps  min 350.0  MISS  g_lane[2].u_lane.frame_expected[26]$_DFF_P_/CLK
+   func_high  slow    bar_insertion    382.0 ps  max 387.2  met   g_lane[1].u_lane.u_log_ctrl.ram_wdata[127]$_DFF_P_/CLK, release 1.3's bar
+   func_high  slow    bar_low_pulse    349.0 ps  min 348.4  met   g_lane[2].u_lane.frame_expected[26]$_DFF_P_/CLK, release 1.3's bar
+   func_low   slow    insertion     380.9 ps  max 380.0  MISS  g_lane[1].u_lane.u_log_ctrl.ram_wdata[127]$_DFF_P_/CLK
+   func_low   slow    bar_low_pulse    526.2 ps  min 526.0  met   g_lane[2].u_lane.frame_expected[26]$_DFF_P_/CLK, release 1.3's bar
+   func_high  typical low_pulse     346.3 ps  min 350.0  MISS  g_lane[2].u_lane.u_fifo.g_entry[1].entry_word[3]$_DFF_P_/CLK
+   func_high  fast    low_pulse     345.5 ps  min 350.0  MISS  g_lane[0].u_lane.site_tx_data[51]$_DFF_P_/CLK
+   func_high  fast    bar_high_pulse    359.3 ps  min 359.2  met   g_lane[1].u_lane.entry_settings[192]$_DFF_P_/CLK, release 1.3's bar
+   clock-check: no clock figure is worse than release 1.3's
+   clock-check: FAIL
+
+On the development build of the same inputs, whose final DEF is the same,
+``make clock-check-case`` found its four bad inputs (the 27 ps gate case
+moved ``g_lane[2].u_lane.u_fail_log.u_macro/clk`` to 401.7 ps against the
+387.2 ps bar), ``make clock-latency`` and ``make clock-check-basis`` gave
+the integration notes' table and the figures without derates (insertion
+363.8 ps at SS), and ``make hold-census`` counted 6,360 hold buffers.
 Release 1.4
 -----------
 

@@ -494,3 +494,42 @@ to placement, and the design area with macros from the tree on.
      - 1 (flow log)
      - 0
      - `release.rst`, `design_faults.rst`
+   * - C1: release 1.4's RTL laid out from its own netlist, the macro clock
+       gates in the tree from the start
+     - 5
+     - final
+     -
+     -
+     -
+     - +15.1 (routed repair)
+     - 0
+     - +11.3 (routed repair)
+     - 0 (flow log)
+     - 0
+     - `clock_bar.rst`
+   * - C5: C1 with repeaters on the two tree wires of over 20 ps
+     - 5
+     - final
+     -
+     -
+     -
+     - +39.1 (routed repair)
+     - 0
+     - +12.4 (routed repair)
+     - 0 (flow log)
+     - 0
+     - `clock_bar.rst`
+   * - Release 1.5: ``make signoff`` of ``ba95634`` from a clean checkout,
+       C5 with six clock cells resized by ECO; every clock figure within
+       release 1.3's (168.52 mW)
+     - 5
+     - final, GDS, views, sign-off, project checks
+     - 72,971
+     - 16,653 logic cells
+     -
+     - +35.5 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 0 (flow log)
+     - 0
+     - `release.rst`, `clock_bar.rst`

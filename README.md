@@ -9,123 +9,120 @@ responses against expected data and a mask, logging failures per site. It is
 one flat block on ASAP7 with five site lanes and 19 SRAM macros, closed at
 1.41 GHz in three modes (func_high, func_low and scan_shift) on one layout.
 
-<img src="runs/final.png" alt="Layout of release 1.4" width="360">
+<img src="runs/final.png" alt="Layout of release 1.5" width="360">
 
-## Release 1.4 and status
+## Release 1.5 and status
 
-Release 1.4 is commit `dffb6a7`, built by `make signoff` from a clean
-checkout beside the project's lock folder. It mends seven faults that legal
-input could reach in release 1.3, and lays the block out again from the
-mended RTL ([runs/design_faults.rst](runs/design_faults.rst)):
+Release 1.5 is commit `ba95634`, built by `make signoff` from a clean
+checkout beside the project's lock folder. It keeps release 1.4's RTL and
+lays it out again, because release 1.4's layout made every core clock figure
+worse than release 1.3's, against the specification's rule that a macro
+clock gate must not do so ([runs/clock_bar.rst](runs/clock_bar.rst)):
 
-- A lane that goes late while others are at the 29-word limit is now
-  disabled in the cycle of the arrival that the late rule names, so the
-  healthy lanes no longer overwrite their alignment FIFOs.
-- Each pattern set's stimulus is its own bit stream, with the bits past its
-  words read as 0, so a set whose advances do not add up to whole words no
-  longer stops the run (interface, Sequencer and stimulus).
-- A core reset reaches `fill_tready` only at a `fill_clk` edge, and the
-  block takes a beat from the same registered value that the pin shows.
-- The fill FIFO's read port goes first to the expected and mask cursor,
-  which restores the full payload rate in F-low at round trips up to 64.
-- The timeout counts owed words from their `site_tx_data` cycle to their
-  `site_rx_data` cycle, so a round trip of TIMEOUT - 1 no longer times out.
-- A status 1 ring response carries the request's data bytes.
-- `core_clk_out` is driven from the clock mux output, ahead of the register
-  tree, and leads the mean arrival at the registers by 256.1 ps at SS
-  (160.1 ps at FF), so the chip's serializer tree can reach the site port
-  reference (integration notes, Forwarded core clock).
+- The layout is built from the netlist of the RTL, so the tree builder
+  balances the six macro clock gates with the registers. Release 1.4 hung
+  them on the tree after routing, and the gate of the first response mask
+  buffer made that pin the latest at 404.9 ps.
+- After the tree, each tree wire of over 20 ps at SS gets a repeater
+  halfway along it, and on the routed layout a scripted ECO resizes six
+  clock cells (`flow/clock_eco.txt`), so that the clock's fall lags its rise
+  by nearly as much at every pin.
+- The clock check also judges each figure against release 1.3's
+  (`scripts/clock_bar.txt`), and it fails on release 1.4's layout. On
+  release 1.5 every figure meets that bar: insertion 382.0 ps at SS (bar
+  387.2 ps), skew 42.8 ps, low pulses 349.0, 346.3 and 345.5 ps and high
+  pulses 352.1, 358.6 and 359.3 ps at SS, TT and FF.
 
-Each fault has a test in the testbench, or a row of the clock check, that
-fails on release 1.3 and passes on release 1.4. The testbench still has
-twelve runs, so the tests are phases of existing runs.
-
-The sign-off command gives **SIGNOFF PASS** on it, with setup slack +43.4 ps
-and hold slack +11.3 ps, and `signoff run --release` gives SIGNOFF PASS as
-well ([runs/release.rst](runs/release.rst)). The project's equivalence, reset, scan
-shift and mode switch simulations and the SLVT share pass. The design is
-nevertheless **not signed off**, because the project's clock check misses
-the insertion delay at SS (404.9 ps against 380 ps) and the 350 ps low
-pulse of the core clock at every corner. The new layout's tree is later than
-release 1.3's (387.2 ps), and its latest pin is the gated clock pin of the
-first response mask buffer. Both items stand in
+The sign-off command gives **SIGNOFF PASS** on it, with setup slack +35.5 ps,
+hold slack +12.2 ps and 168.52 mW on the workload against the 168.7 mW goal
+([runs/release.rst](runs/release.rst)). The project's equivalence, reset,
+scan shift and mode switch simulations and the SLVT share pass. The design
+is nevertheless **not signed off**, because the project's clock check still
+misses the 380 ps insertion delay at SS (382.0 ps) and the 350 ps low pulse
+of the core clock at every corner. Both items stand in
 [signoff/pending](signoff/pending).
 
-Release 1.3 (`02753ed`) kept release 1.2's layout and corrected the
-hand-off clock figures and the scan_shift view constraints. Release 1.2
-(`9fcb632`) gated six macro clock pins by ECO on release 1.1's layout and
-cut the workload power from 181.42 to 168.58 mW. The records are in
-[runs/release.rst](runs/release.rst) and [runs/power.rst](runs/power.rst).
+Release 1.4 (`dffb6a7`) mended seven faults of release 1.3's RTL
+([runs/design_faults.rst](runs/design_faults.rst)). Release 1.3
+(`02753ed`) corrected the hand-off clock figures and the scan_shift view
+constraints on release 1.2's layout, and release 1.2 (`9fcb632`) gated six
+macro clock pins and cut the workload power from 181.42 to 168.58 mW. The
+records are in [runs/release.rst](runs/release.rst) and
+[runs/power.rst](runs/power.rst). Releases 1.2 to 1.4 built their layout
+from a base netlist without the gates (`rtl/base`) and added the gates after
+routing (`flow/macro_gates.tcl`). Those files stay in the tree, outside the
+build and CI, and run at commit `dffb6a7`.
 
 ### What is closed and open
 
 Closed: the RTL at five lanes with the seven mends, the testbench with its
 twelve runs, coverage and mutants, the constraints of all three modes read
 alike by the flow, the checks and sign-off, synthesis, scan with 16 chains,
-floorplan, power grid and static IR drop, clock tree skew, routing, timing
-in every mode and corner, DRC and LVS as the sign-off command judges them on
-ASAP7, equivalence of the routed netlist to the RTL, gate-level simulation,
-the scan shift through every chain, the four-state reset simulation, the
-mode switch on the routed netlist, the SLVT share, the power goal, the
-forwarded clock's lead, the hand-off views, and the clock latency table of
-the integration notes.
+floorplan, power grid and static IR drop, clock tree skew, the clock
+figures against release 1.3's, routing, timing in every mode and corner,
+DRC and LVS as the sign-off command judges them on ASAP7, equivalence of the
+routed netlist to the RTL, gate-level simulation, the scan shift through
+every chain, the four-state reset simulation, the mode switch on the routed
+netlist, the SLVT share, the power goal, the forwarded clock's lead, the
+hand-off views, and the clock latency table of the integration notes.
 
-Open: core clock insertion at SS (404.9 ps against 380 ps as the late
-arrival with the 5% late derate, 385.7 ps without derate; 363.6 to 404.9 ps
-over the closure and release runs with the tree builder's tree, 414.8 to
-431.1 ps with the scripted trunk) and the core clock low pulse (349.0,
-345.5 and 344.1 ps at SS, TT and FF against 350 ps;
-[runs/clock_pulse.rst](runs/clock_pulse.rst)). The gate on the first
-response mask buffer's clock pin, which release 1.2 placed where release
-1.1's tree left room for it, now makes that pin the latest one, so the
-specification's rule that a gate must not make the clock figures worse is
-not met on this layout. The 17 ungated macro clock pins (47.6 mW on the
-workload in release 1.2) wait for a tree that leaves room for a gate's
-delay. Global route still ends one track over on one gcell edge, which the
-detailed router clears. Four mutants survive that cannot change an output,
-or only in a case that the interface leaves free
-([runs/mutants.rst](runs/mutants.rst)), and one testbench case can take
-only one branch ([runs/testbench.rst](runs/testbench.rst)). The response
-side of the payload figure is not measured in Verilator, whose lane queues
-mix their lanes ([runs/testbench.rst](runs/testbench.rst)). The hand-off
-views are resolved on the flow's parasitics and sign-off on its own
-extraction, so their reference registers differ slightly in every mode. The
-Liberty models' clock tree path arcs lie about 25 to 37 ps below the latest
-core clock pin, which was not traced; the integration notes say to balance
-against their latency table. `make equivalence-release` proves release
-1.2's claim against release 1.1's RTL and runs at `02753ed`; the mended
-RTL differs from release 1.1 by design. The design is flat, so the check of
-flat timing across a hierarchy has nothing to judge.
+Open: core clock insertion at SS (382.0 ps against 380 ps as the late
+arrival with the 5% late derate, 363.8 ps without derate; 363.6 to
+404.9 ps over the closure and release runs with the tree builder's tree,
+414.8 to 431.1 ps with the scripted trunk) and the core clock low pulse
+(349.0, 346.3 and 345.5 ps at SS, TT and FF against 350 ps;
+[runs/clock_pulse.rst](runs/clock_pulse.rst),
+[runs/clock_bar.rst](runs/clock_bar.rst)). The pulses clear release 1.3's
+bar by only 0.1 to 0.6 ps, and the clock ECO names cells of this tree, so
+a change above it stops that stage until its list is made again. The 17
+ungated macro clock pins (47.6 mW on the workload in release 1.2) wait for
+a tree that leaves room for a gate's delay. Global route ends with no
+gcell edge over. Four mutants
+survive that cannot change an output, or only in a case that the interface
+leaves free ([runs/mutants.rst](runs/mutants.rst)), and one testbench case
+can take only one branch ([runs/testbench.rst](runs/testbench.rst)). The
+response side of the payload figure is not measured in Verilator, whose
+lane queues mix their lanes ([runs/testbench.rst](runs/testbench.rst)). The
+hand-off views are resolved on the flow's parasitics and sign-off on its
+own extraction, so their reference registers differ slightly in every mode.
+The Liberty models' clock tree path arcs lie below the latest core clock
+pin, which was not traced; the integration notes say to balance against
+their latency table. `make equivalence-release` proves release 1.2's claim
+against release 1.1's RTL and runs at `02753ed`; the mended RTL differs
+from release 1.1 by design. The design is flat, so the check of flat timing
+across a hierarchy has nothing to judge.
 
-All figures below come from the build of commit `dffb6a7`, whose final DEF
-the clean release run rebuilt byte for byte, unless a row names another
-run. SRAM timing and power rest on the typical-only macro views, so those
-figures are estimates.
+All figures below come from the build of commit `ba95634`, whose final DEF
+(SHA-256 `de514d6b...e477`) the clean release run rebuilt byte for byte
+from the development build, unless a row names another run. SRAM timing
+and power rest on the typical-only macro views, so those figures are
+estimates.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, F-high | 709.2 ps | setup slack +43.4 ps (SS), hold +11.3 ps (FF) | sign-off |
-| Core clock, F-low | 1063.8 ps | setup slack +76.7 ps (SS), hold +11.3 ps (FF) | sign-off |
-| Scan shift | 10 ns | setup +235.8 ps (SS), hold +11.3 ps (FF) | sign-off |
-| Site port budgets | 284 / 425 ps out, 320 / 480 ps in | met; port register skew 13.5 ps at SS | sign-off slack, sdc and clocks |
+| Core clock, F-high | 709.2 ps | setup slack +35.5 ps (SS), hold +12.2 ps (FF) | sign-off |
+| Core clock, F-low | 1063.8 ps | setup slack +58.9 ps (SS), hold +12.2 ps (FF) | sign-off |
+| Scan shift | 10 ns | setup +266.3 ps (SS), hold +12.2 ps (FF) | sign-off |
+| Site port budgets | 284 / 425 ps out, 320 / 480 ps in | met; port register skew 15.7 ps at SS | sign-off slack, sdc and clocks |
 | Fill and ring budgets | 415 ps, 4 ns | met | sign-off slack and sdc |
-| Forwarded clock lead over the mean register arrival | at least half the mean arrival | 256.1 ps at SS (limit 172.2), 193.5 ps at TT, 160.1 ps at FF | `make clock-check` |
+| Forwarded clock lead over the mean register arrival | at least half the mean arrival | 245.9 ps at SS (limit 166.6), 187.7 ps at TT, 156.9 ps at FF | `make clock-check` |
 | Payload share per site | at least 937.5 words per 1000 cycles | 937.5, and 937.5 in F-low at a round trip of 64 | testbench `+test=workload`, `+test=f_low` |
 | Slot to stimulus port | at most 12 cycles | 10 (assertion in the RTL) | every testbench run |
 | Response port to fail flag | at most 12 cycles after alignment | 6 (assertion in the RTL) | every testbench run |
 | Core clock pulses in a mode switch | at least 350 ps | 354.0 ps (zero-delay RTL and netlist) | `+test=mode_switch`, `make modeswitch-netlist` |
-| Core clock skew | at most 60 ps | 46.0 ps at SS, 37.1 ps at TT, 32.4 ps at FF | `make clock-check` |
-| Core clock insertion, mux included, judged as the latest late arrival with the mode's 5% late derate | at most 380 ps | **404.9 ps** at SS (403.8 ps in F-low), 302.9 ps at TT, 249.0 ps at FF; without derate, information only: 385.7 (384.6), 288.5 (287.9) and 237.1 (236.9) ps | `make clock-check`, `make clock-check-basis` |
-| Core clock pulse width at the pins | at least 350 ps | **349.0 ps** low at SS in F-high (**345.5** TT, **344.1** FF), high at least 351.3 ps, over 522 ps in F-low | `make clock-check` |
-| SLVT share | at most 35% of cells | 8.6% | `make slvt-share` |
+| Core clock skew | at most 60 ps | 42.8 ps at SS, 36.0 ps at TT, 32.8 ps at FF | `make clock-check` |
+| Core clock insertion, mux included, judged as the latest late arrival with the mode's 5% late derate | at most 380 ps | **382.0 ps** at SS (380.9 ps in F-low), 291.5 ps at TT, 244.5 ps at FF; without derate, information only: 363.8 (362.8), 277.6 (277.1) and 232.8 (232.8) ps | `make clock-check`, `make clock-check-basis` |
+| Core clock pulse width at the pins | at least 350 ps | **349.0 ps** low at SS in F-high (**346.3** TT, **345.5** FF), high at least 352.1 ps, over 523 ps in F-low | `make clock-check` |
+| Core clock figures against release 1.3's | none worse (specification, Power, Where a gate fits) | all 18 bars met, by 0.1 to 6.9 ps | `make clock-check` |
+| SLVT share | at most 35% of cells | 8.2% | `make slvt-share` |
 | Starting utilization | 60% | 60% at the outline, 61.9% placed | `make check` |
 | Outline | 1.2:1, keep-out 40 x 40 um at the southwest corner | die 266.436 x 222.750 um (59,349 um2, goal at most 59,350), keep-out empty | sign-off goals, `make check` |
-| Signal routing | M1 to M7 | top signal layer M7, 0 router violations; global route 1 track over | sign-off routing, flow log |
-| Static IR drop | at most 3% per rail | 1.63% VDD, 1.61% VSS at single feed points 43.2 um apart | sign-off ir |
-| Power | release 1.2 goal at most 168.7 mW, at least 5% below release 1.1 | 168.22 mW at TT under the workload (181.42 mW in release 1.1) | sign-off power and goals |
-| Size | about 85,000 cells planned | 72,971 cells at five lanes, buffers and ties aside; 5,879 hold buffers besides | sign-off size, `make hold-census` |
+| Signal routing | M1 to M7 | top signal layer M7, 0 router violations; global route 0 over | sign-off routing, flow log |
+| Static IR drop | at most 3% per rail | 1.75% VDD, 1.61% VSS at single feed points 43.2 um apart | sign-off ir |
+| Power | release 1.2 goal at most 168.7 mW, at least 5% below release 1.1 | 168.52 mW at TT under the workload (181.42 mW in release 1.1) | sign-off power and goals |
+| Size | about 85,000 cells planned | 72,971 cells at five lanes, buffers and ties aside; 6,360 hold buffers besides | sign-off size, `make hold-census` |
 
 ## Using the repository
 
@@ -156,8 +153,8 @@ on a slower one at the same thread count (Repeat on a new machine).
 |---|---|
 | `make synth` | Synthesized netlist in `build/pectolite_sde/synth.v` |
 | `make place` | Placed design and timing at the slow corner |
-| `make route` | Clock tree and routing of the base netlist |
-| `make gates` | The macro clock gates added to the routed layout by ECO |
+| `make route` | Clock tree and routing |
+| `make clock-eco` | The clock tree cells of `flow/clock_eco.txt` resized on the routed layout |
 | `make final` | Final DEF and GDS, and the layout picture |
 | `make views` | GDS, LEF, the Liberty and plain SDC of each mode at each corner, netlist, SPEF and pin table, in `build/pectolite_sde/views` |
 | `make check-views` | The plain SDC read without the sign-off files and timed against the constraints it comes from, and the LEF checks |
@@ -166,7 +163,7 @@ on a slower one at the same thread count (Repeat on a new machine).
 | `make clock-latency` | Clock latency from every clock pin to its registers and macro pins, with and without derates, in `build/pectolite_sde/clock_latency` |
 | `make clock-check-basis` | The clock check's figures with the modes' derates and without them, side by side |
 | `make checks` | Equivalence, reset, scan shift and mode switch simulations of the routed netlist, clock and SLVT checks |
-| `make checks-cases` | Each of those checks on a bad input, where it must fail |
+| `make checks-cases` | Each of those checks on a bad input, where it must fail, the clock check with a macro clock gate hung after the tree among them |
 | `make clock-check-cts` | The clock check on the tree stage, from estimated wires |
 | `make retry-proof` | Proof that the dispatcher's stimulus stage never reads an entry again |
 | `make equivalence-release` | Proof that the RTL equals release 1.1's RTL apart from the gated macro clock pins |
