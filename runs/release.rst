@@ -63,7 +63,34 @@ On the development build of the same inputs, whose final DEF is the same,
 moved ``g_lane[2].u_lane.u_fail_log.u_macro/clk`` to 401.7 ps against the
 387.2 ps bar), ``make clock-latency`` and ``make clock-check-basis`` gave
 the integration notes' table and the figures without derates (insertion
-363.8 ps at SS), and ``make hold-census`` counted 6,360 hold buffers.
+363.8 ps at SS), ``make hold-census`` counted 6,360 hold buffers, and
+``make check-views`` passed at every mode and corner (59 minutes with the
+views themselves). ``make check-views-reference-case`` failed the
+comparison on scan_shift constraints written with the kit's Liberty, as it
+must (setup outputs, hold inputs and hold outputs apart by more than 0.1
+ps).
+
+CI (``.ci/run``) on a clean clone of ``f20cf28``, which adds only documents
+and records to ``ba95634``, with an empty ``HOME``, passed all six steps in
+24 minutes 43 seconds (install 4 s, function 411 s, flow 699 s, early
+362 s, floorplan 6 s, proofs 1 s), within its 30-minute aim, while the
+release run below was going on.
+
+``signoff run --release -j 8`` on the release build, with its own output
+folder, gave SIGNOFF PASS in 49 minutes, its record check comparing the
+figures with the new ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  clocks       27 of 27 items passed, 2733 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_site_payload_per_kcycle=937.5 synth_cells=73023 die_area_um2=59349 core_area_um2=57254 cell_area_um2=16653 wire_length_um=9.2891e+05 power_mw=168.52 period_ns=0.7092 setup_slack_ns=0.035491 hold_slack_ns=0.012246 timed_endpoints=1.9264e+05 exceptions=51 excepted_endpoints=922 max_delays_ns=0.7092
+   SIGNOFF PASS pectolite_sde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars judge the sign-off command's own checks, so the project's
+two clock rows do not show there and still keep the design from being
+signed off.
 Release 1.4
 -----------
 

@@ -34,7 +34,8 @@ clock gate must not do so ([runs/clock_bar.rst](runs/clock_bar.rst)):
   pulses 352.1, 358.6 and 359.3 ps at SS, TT and FF.
 
 The sign-off command gives **SIGNOFF PASS** on it, with setup slack +35.5 ps,
-hold slack +12.2 ps and 168.52 mW on the workload against the 168.7 mW goal
+hold slack +12.2 ps and 168.52 mW on the workload against the 168.7 mW goal,
+and `signoff run --release` gives SIGNOFF PASS as well
 ([runs/release.rst](runs/release.rst)). The project's equivalence, reset,
 scan shift and mode switch simulations and the SLVT share pass. The design
 is nevertheless **not signed off**, because the project's clock check still
@@ -142,12 +143,13 @@ CI (`.ci/run`) runs it, then the flow at full size through detailed routing
 with the equivalence proof of the routed netlist (`make ci-flow`), early
 sign-off on the placed design (`make ci-early`), the floorplan, scan and
 abstract checks with their failing cases (`make ci-floorplan`), and the
-dispatcher proof (`make retry-proof`). On a clean clone of `c1d1d20` with
-an empty `HOME` it passed all six steps in 22 minutes 21 seconds on the
-15-core machine of release 1.4's run, beside that release run
-([runs/release.rst](runs/release.rst), Release 1.4). Earlier it passed in
-about 20 minutes on one machine and in 39 minutes, over its 30-minute aim,
-on a slower one at the same thread count (Repeat on a new machine).
+dispatcher proof (`make retry-proof`). On a clean clone of `f20cf28` with
+an empty `HOME` it passed all six steps in 24 minutes 43 seconds on the
+15-core machine of release 1.5's run, beside that release's `signoff run
+--release` ([runs/release.rst](runs/release.rst), Release 1.5). Earlier it
+passed in 20 to 22 minutes on machines of the same kind and in 39 minutes,
+over its 30-minute aim, on a slower one at the same thread count (Repeat on
+a new machine).
 
 | Command | Result |
 |---|---|
